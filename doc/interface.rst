@@ -49,7 +49,7 @@ accumulator sign-extended by 13 guard bits, and the add is made on all 46
 bits. A sum that leaves the 33-bit range is therefore kept exactly, and the
 INT32 conversion saturates the true sum. The word wraps only beyond
 ``+/-2^45``, which needs more than 5 x 10^8 adds of the largest INT8
-dot-product sum (64,516).
+dot-product sum (65,536, four products of -128 x -128).
 
 Accumulators have no reset. Their contents are undefined at power-up and are
 kept through both resets, with the exceptions given in section 7. Software
@@ -141,8 +141,8 @@ Port                Dir   Width  Description
 =================== ===== ====== =================================================
 
 The handshake is the same as at the accumulate ports. The sequencer holds one
-request in progress and one waiting, so ``wbreq_ready`` is 1 while a request
-is in progress and none is waiting.
+request in progress and one waiting, so ``wbreq_ready`` is 1 whenever no
+request is waiting, whether the sequencer is idle or busy with one request.
 
 4.2 Row signals
 ---------------

@@ -1,0 +1,799 @@
+=========================
+Geoduck-ARF Specification
+=========================
+
+1 Design
+========
+
+Geoduck-ARF is the accumulator register file of one GPU execution unit, built
+in ASAP7 for 1.0 GHz. Each of the unit's eight lanes keeps wide accumulators
+beside its general registers, and multiply-add chains run in them without
+intermediate rounding. Two multiply pipes send accumulate requests on the west
+edge. A crossbar routes each request to one of four banks, interleaved by
+index, and the bank adds eight 64-bit lane addends into its accumulators. A
+strided writeback reads accumulators back through a return crossbar, rounds
+them to FP32 or saturates them to INT32, and sends 256-bit rows to the general
+register file on the east edge. An APB port on its own 100 MHz clock holds the
+region bounds, the number format, the rounding mode and the clear command.
+
+Everything seen at the ports and registers is defined in the Geoduck-ARF
+Interface Specification. Where it is more specific than this document, it
+applies.
+
+1.1 Levels
+----------
+
+The design is built in two levels. The bank partition ``arf_bank`` is hardened
+once and placed four times. The top ``geoduck_arf`` contains the accumulate
+skid buffers, the arbiter and crossbar, the writeback sequencer, the return
+crossbar, the converters, the staging queue, the row output, the clear walker,
+the APB block and the reset controller. The instances are listed in the
+following table.
+
+============ =============== ============ ===========
+Instance     Module          Place        Orientation
+============ =============== ============ ===========
+(top)        ``geoduck_arf`` die          R0
+``u_bank0``  ``arf_bank``    northwest    R0
+``u_bank1``  ``arf_bank``    northeast    MY
+``u_bank2``  ``arf_bank``    southwest    MX
+``u_bank3``  ``arf_bank``    southeast    R180
+============ =============== ============ ===========
+
+Index ``i`` is held in bank ``i[1:0]`` at row ``i[8:2]``. Consecutive indices
+therefore fall in different banks, and two requests to different banks proceed
+in the same cycle.
+
+1.2 Performance
+---------------
+
+The sustained rates of the design are given in the following table.
+
+=============================== =================================================
+Operation                       Rate
+=============================== =================================================
+Accumulate, both ports          2 per cycle to different banks (16 lane-adds)
+Chain to one accumulator        1 add per cycle per lane
+Writeback rows                  1 every ``ceil(8 / WB_CONVERTERS)`` cycles
+Writeback latency               8 cycles to the staging write (section 5.2)
+Clear                           1 row of every bank per cycle
+=============================== =================================================
+
+2 Accumulator Arithmetic
+========================
+
+2.1 Wide region
+---------------
+
+A wide accumulator is a 64-bit two's complement fixed-point number. Bit 0
+weighs ``2^FP_SCALE``, where ``FP_SCALE`` is a 7-bit signed field of the CONFIG
+register (Geoduck-ARF Interface Specification, section 6.2) with a reset value
+of -32. The multiply pipes align their BF16 products to the same weight before
+they send them. ``FP_SCALE`` is used only by the writeback conversion, and the
+add is a plain 64-bit add that wraps.
+
+The range of ``FP_SCALE`` is -64 to 63. The smallest nonzero magnitude is then
+``2^-64`` and the largest is ``2^63 * 2^63 = 2^126``, both inside the normal
+range of FP32 (``2^-126`` to just below ``2^128``). Rounding up from the
+largest value still gives a finite number. No result is subnormal or infinite,
+and the converter has no path for either.
+
+2.2 Integer region
+------------------
+
+The integer accumulator is specified as 33 bits. It is held in a 46-bit word in
+which the 13 bits above the accumulator are guard bits that hold its sign
+extension, and the add is made on all 46 bits. A sum that leaves the 33-bit
+range is kept, and the INT32 saturation at writeback sees the true sum.
+A plain 33-bit add would wrap a sum past ``2^32`` to a negative value, and the
+saturation would then return ``-2^31`` where ``2^31-1`` is due. Only bits 45 to
+0 of an integer addend are used. The bank returns an integer value
+sign-extended to 64 bits, and the converter saturates that 64-bit value, which
+gives the same result.
+
+3 Clocks, Resets and Modes
+==========================
+
+3.1 Clocks
+----------
+
+The design has two clocks, listed in the following table.
+
+======== ========== ================================== =====================================
+Clock    Period     Source                             Domain
+======== ========== ================================== =====================================
+``clk``  1.000 ns   8,000 MT/s data rate divided by 8  everything except the APB bus side
+``pclk`` 10.0 ns    APB bus clock, asynchronous        APB bus interface and its synchronizers
+======== ========== ================================== =====================================
+
+The core clock is one eighth of the LPDDR5X data rate because the SoC runs the
+shader fabric in lockstep with the memory controller. Every APB register is
+held on ``clk`` (section 5.5), and only the bus interface runs on ``pclk``.
+
+3.2 Modes
+---------
+
+Two modes are timed. Their settings are given in the following table.
+
+========= ============ ============= ========== ==========
+Mode      ``scan_en``  ``test_mode`` ``clk``    ``pclk``
+========= ============ ============= ========== ==========
+func      0            0             1.000 ns   10.0 ns
+shift     1            1             10.0 ns    10.0 ns
+========= ============ ============= ========== ==========
+
+Every register is a scan register, and every clock gate takes ``test_mode`` on
+its test enable. In shift mode all gates are open and both reset synchronizers
+are bypassed. Each clock domain has separate scan chains (section 6.3), and no
+chain changes clock.
+
+3.3 Resets
+----------
+
+ASAP7 scan flops have no asynchronous reset, and each register that needs a
+reset uses a synchronous one. ``rst_n`` resets the core and ``presetn`` resets
+the APB bus side. The reset path of each domain is given in the following
+table.
+
+===================== ================================= ==========================
+Stage                 Core (``rst_n``)                  APB bus side (``presetn``)
+===================== ================================= ==========================
+Synchronizer          two stages on ``clk``             two stages on ``pclk``
+Top reset register    one stage, drives top and banks   none
+Bank port register    one stage in each bank            none
+Run flag              gates every ready output          gates ``pready``
+===================== ================================= ==========================
+
+Both synchronizers are bypassed when ``test_mode`` is 1. The core run flag
+falls in the first cycle that the synchronized reset is asserted and rises
+only after the banks have left reset. Each of ``acc0_ready``, ``acc1_ready``
+and ``wbreq_ready`` is a register ANDed with the run flag, and
+``wbrow_valid`` is held at 0 while the flag is low. No port therefore accepts
+a transfer while the logic behind it is in reset. Each clock gate's enable
+includes the reset of its domain, because a synchronous reset needs clock
+edges.
+
+The minimum reset lengths, and what a reset of one domain alone does to the
+other domain and to a transfer between them, are given in the Geoduck-ARF
+Interface Specification, section 7. At the minimum of 8 ``clk`` cycles the
+synchronized core reset is held for at least 7 edges. The top's reset register
+and the bank's port register delay it by one and two edges but do not shorten
+it, so the top and the banks are in reset together for at least 6 edges,
+against the one edge that a synchronous reset needs. At the minimum of 4
+``pclk`` cycles the APB bus side sees at least 3 edges of reset. In the
+Geoduck-ARF Interface Specification the APB bus side is called the APB block.
+
+3.4 Registers without reset
+---------------------------
+
+Registers that hold only data qualified by a valid bit carry no reset. They
+are listed below by unit. Valid bits, handshake state, queue pointers and
+occupancy counts, configuration fields, status bits and the run flags are
+reset.
+
+* skid buffers: the payload of each entry (index, mode, mask, addend)
+* bank: the operation fields, addends and forward selects of B0 and B1, the
+  results of B2 and B3, the region and row of B2, and the return register
+* clear walker: the current and end rows, the region and the bank mask of a
+  walk
+* writeback sequencer: the index, stride, rows left and mode of the request in
+  progress and of the waiting one
+* return path: the centre return register and the tags that travel with a row
+  (mode, rounding mode, ``FP_SCALE``, last flag, out-of-bounds flag)
+* converters and row assembly: the data and tag registers of each stage
+* staging queue: the last flag of each row and the selected buffer of the
+  pending row
+* row output: ``wbrow_data``
+* APB block: the address, write flag and write data on both sides of the
+  crossing, and the read data and error flag
+* macros: their contents
+
+The four-state reset simulation (section 11.3) checks that no control output
+is unknown after reset.
+
+4 Memories
+==========
+
+All memories are ASAP7 fake macros behind wrappers. Each has a behavioural
+model written for the project, because the platform ships none with the right
+ports. The macros are listed in the following table.
+
+======================== =================================== ======== ====== ===============
+Macro                    Use                                 Per bank At top Size (um)
+======================== =================================== ======== ====== ===============
+``fakeregfile_128x64``   wide region, one per lane, 1R1W     8        0      8.36 x 33.60
+``fakeregfile_32x46``    integer region, one per lane, 1R1W  8        0      6.08 x 16.80
+``fakeram7_64x256``      writeback staging, single port      0        2      33.25 x 46.80
+======================== =================================== ======== ====== ===============
+
+The design holds 64 regfiles in the banks and 2 staging buffers at the top, 66
+macros in all. The wide region holds 512 indices per lane (4 banks of 128
+rows) and the integer region 128 (4 banks of 32 rows). A regfile read at the
+same edge as a write to the same row returns the old word.
+
+All three macros have only a typical timing view. They carry a 10% derate at
+all corners, and figures that rest on them are marked as estimates. Their
+clock-to-output is 218 ps before derate and 240 ps after. Their pins lie on M4
+along one vertical edge, and each macro is placed with its pin edge facing the
+logic that uses it.
+
+5 Pipelines
+===========
+
+5.1 Accumulate
+--------------
+
+An accumulate takes the steps given in the following table. Edge E0 is the
+handshake at the accumulate port.
+
+==== ====== ====================== ==============================================
+Edge Level  Register               Work in the cycle before the edge
+==== ====== ====================== ==============================================
+E0   top    port skid buffer       handshake, request stored
+E1   bank   B0 port register       bank arbitration, crossbar select, wire to the
+                                   bank pins
+E2   bank   macro read, B1         row address to the regfile, forward compares
+E3   bank   B2 result              read data, forward select, 64-bit or 46-bit add
+E4   bank   macro write, B3 copy   result to the regfile write port
+==== ====== ====================== ==============================================
+
+Each port has a two-entry skid buffer, and ``acc0_ready`` and ``acc1_ready``
+come from registers. The arbiter grants each bank one operation per cycle, in
+the order clear, writeback read, then the two ports in round robin.
+
+An accumulator takes an add every cycle. A read at E2 misses the writes of the
+two requests just ahead of it on the same row. The forward select picks among
+the regfile data, B2 (the request one ahead, not yet written) and B3 (the
+request two ahead, written at the same edge as this read). The index compares
+are made one stage early and registered with the request. The loop from B2
+through the select and the adder back to B2 then holds only a 4:1 data select
+and the 64-bit adder. No added stage can break this loop. The adder is a
+parallel-prefix adder placed next to its result register.
+
+The cycle before E3 is the critical one. Its budget at the slow corner is given
+in the following table.
+
+================================================= ==========
+Item                                              Time (ps)
+================================================= ==========
+Clock period                                      1,000
+Setup uncertainty                                 -30
+Regfile clock-to-output, 218 ps with 10% derate   -240
+Left for forward select, adder, setup and skew    730
+================================================= ==========
+
+B2 and B3 are ordinary flops whose outputs settle long before the regfile data,
+so the regfile path sets the budget. The remaining cells carry the 5% late
+derate, and the 730 ps holds about 695 ps of cell delay before derate.
+
+5.2 Writeback
+-------------
+
+A writeback takes the steps given in the following table, at the farthest bank
+and with no contention. The request enters on the east edge, and the farthest
+banks are the two west ones.
+
+==== ====== ========================== ==========================================
+Edge Level  Register                   Work in the cycle before the edge
+==== ====== ========================== ==========================================
+E0   top    writeback request          handshake
+E1   bank   B0 port register           first index, bank arbitration, wire to the
+                                       bank
+E2   bank   macro read                 row address to the regfile
+E3   bank   return register            read data and forward select
+E4   top    centre return register     return crossbar, 512 bits
+E5   top    converter stage 1          lanes 0 to 3
+E6   top    converter stage 2          lanes 0 to 3, and stage 1 of lanes 4 to 7
+E7   top    converter stage 2          lanes 4 to 7
+E8   top    staging write              the full 256-bit row
+==== ====== ========================== ==========================================
+
+Accumulates leave the 512-bit return bus quiet, because the bank's return
+register is loaded only by reads. Each converter is pipelined in two stages, and the
+latency from the request handshake to the staging write of the first full row
+is 8 against a limit of 8. The staging write is inside the top, and the
+project's latency script observes it there. The testbench sees only the ports
+and prints the handshake-to-first-``wbrow_valid`` latency for information.
+
+``WB_CONVERTERS`` is the sizing parameter, with a default of 4. Converter ``c``
+of beat ``k`` converts lane ``k * WB_CONVERTERS + c``, and a row takes
+``ceil(8 / WB_CONVERTERS)`` beats. The last beat leaves stage 2 at edge
+``E6 + beats - 1`` and the row is written one edge later. The latency is
+therefore ``6 + ceil(8 / WB_CONVERTERS)``. The following table gives the result for each
+useful value.
+
+============== ===== ================ ============= ========= ==========
+Converters     Beats Row every (cyc)  Rows per 1000 Latency   Meets 8
+============== ===== ================ ============= ========= ==========
+1              8     8                125           14        no
+2              4     4                250           10        no
+3              3     3                333           9         no
+4              2     2                500           8         yes
+============== ===== ================ ============= ========= ==========
+
+The accepted range is two to four converters. With the two-stage converter
+only 4 meets the latency limit, and a single-stage converter would be needed
+to make 3 meet it. Values above 4 lie outside the accepted range. The locked
+row-rate goal follows the value chosen (500 rows per 1,000 cycles for 4).
+
+5.3 Staging queue
+-----------------
+
+The two staging buffers form one 128-row queue in which even rows go to one
+buffer and odd rows to the other. A request of up to 128 rows fits the queue
+whole. With 4 converters a row is written every 2 cycles, alternating between
+the buffers, which gives each buffer one write in 4 cycles. The output reads a
+row every 2 cycles in the same alternation, which gives each buffer one read
+in 4 cycles. Each single-port buffer is busy in 2 cycles out of 4, and rows
+drain while the queue fills. A write has priority over a read of the same
+buffer.
+
+Rows leave on ``wbrow_*`` through a registered output stage. With
+``wbrow_ready`` held at 1, any 1,000 steady cycles carry exactly 500 rows. The
+sequencer issues a read only when the queue has room for its row, counting the
+rows still in the pipeline (up to 4 at one row every 2 cycles over a latency of
+8). It starts a waiting request right after the last read of the one before,
+and back-to-back requests leave no gap in the output.
+
+5.4 Clear
+---------
+
+A CLEAR write raises a request to the clear walker. The walker waits until the
+accumulates that occupy the skid buffers at that moment have been granted,
+latches the bounds of the selected region and starts. It walks the rows from
+``LOWER[8:2]`` to ``UPPER[8:2]`` (``[6:2]`` for the integer region), one row of
+every bank per cycle, and sends each bank a clear operation for the row when
+the index ``row * 4 + bank`` is in bounds. A full wide region takes 128 cycles
+and a full integer region 32. No accumulate or writeback read is granted while
+the walk runs. A clear therefore stalls both accumulate ports for up to 128
+cycles.
+
+Every APB write waits while a clear runs. A clear therefore uses the bounds in
+force when its CLEAR write was made, and a second CLEAR write waits and then
+runs in full. APB reads are answered during a clear.
+
+5.5 APB block
+-------------
+
+Every APB register is held on ``clk``, and each access crosses between the
+clocks by one four-phase handshake. The bus side holds the address, write flag
+and write data in ``pclk`` registers and raises a request level. The request
+passes a two-stage synchronizer into ``clk``, where the access is performed
+once per rising request. The read data and error flag are held in ``clk``
+registers, and an acknowledge level passes a two-stage synchronizer back into
+``pclk``. ``pready`` is asserted in the access phase when the acknowledge has
+returned, ANDed with the bus side's run flag. The request and acknowledge then
+fall in turn before the next access.
+
+The data is sampled on the far side only after the synchronized request or
+acknowledge has been seen, and it is held stable until the handshake falls. The
+request takes two to three ``clk`` edges to cross and the acknowledge two to
+three ``pclk`` edges. The core side thus adds less than one ``pclk`` cycle to
+an access. A write is held off while a clear is requested or running, and a CLEAR
+write is acknowledged only once the walk has started.
+
+5.6 Ordering
+------------
+
+The outcome of each case where two requests meet on one index or one bank is
+given in the Geoduck-ARF Interface Specification, section 5. The design meets
+those rules by the following mechanisms.
+
+* At a writeback handshake the sequencer records which skid entries are
+  occupied, and its first read waits until those entries have been granted. A
+  writeback therefore sees every accumulate accepted at an earlier edge, at no
+  cost when the ports are idle.
+* A writeback read has priority over an accumulate in its bank, and the bank
+  applies operations in the order it takes them, with full forwarding.
+* A clear waits for the skid entries occupied at its request in the same way,
+  and holds off accumulates, writeback reads and APB writes while it runs.
+
+6 Interfaces
+============
+
+6.1 Top ports
+-------------
+
+The top's ports are grouped by interface, and all ports of one interface carry
+that interface's budget in both directions. The interfaces are listed
+in the following table. Their signals are defined in the Geoduck-ARF Interface
+Specification, sections 3, 4, 6, 7 and 8.
+
+============== ================================================== ======== ======= ================
+Interface      Ports                                              Clock    Edge    Budget (in, out)
+============== ================================================== ======== ======= ================
+Accumulate     ``acc0_*``, ``acc1_*``                             ``clk``  west    0.40 ns
+Writeback      ``wbreq_*``                                        ``clk``  east    0.45 ns
+Row output     ``wbrow_*``                                        ``clk``  east    0.45 ns
+APB            ``psel``, ``penable``, ``pwrite``, ``paddr``,      ``pclk`` north   5.0 ns
+               ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+Clock, reset   ``clk``, ``rst_n``, ``pclk``, ``presetn``                   north   asynchronous
+Test           ``scan_en``, ``test_mode``, ``scan_in``,           both     north   5.0 ns in shift
+               ``scan_out``
+============== ================================================== ======== ======= ================
+
+The budget is the share of the cycle taken outside the block. Inside the block
+an accumulate input has ``1000 - 400 - 30 = 570`` ps, less setup, to reach its
+skid register, and a writeback or row port has 520 ps. Each output on ``clk``
+is driven from a register, through no more than the AND with the run flag.
+
+6.2 Bank boundary
+-----------------
+
+The bank's ports are defined in the Geoduck-ARF Interface Specification,
+section 9. The bank has no ready output, because the top's arbiter never sends
+a bank more than one operation per cycle. Both operation and return paths cross
+the boundary in one cycle, and the first budget splits each such path as
+given in the following table.
+
+============================ ========= ================================================
+Path                         Share     Contents
+============================ ========= ================================================
+``op_*``, top side           0.55 ns   skid or sequencer register, arbitration,
+                                       crossbar select, wire to the bank pins
+``op_*``, bank side          0.45 ns   pin to the B0 port register, setup, uncertainty
+``ret_*``, bank side         0.45 ns   return register, wire to the bank pins
+``ret_*``, top side          0.55 ns   wire to the centre, return select, setup,
+                                       uncertainty
+============================ ========= ================================================
+
+The bank's share holds only a register and the wire across its 28 um port
+strip, while the top's holds the arbitration or return select and up to about
+200 um of wire. In the bank's constraints the ``op_*`` inputs get an input
+delay of 550 ps and the ``ret_*`` outputs an output delay of 550 ps. Both
+levels count their shares from the mean clock arrival at their port
+registers, so the clock tree of each level must keep its port registers near
+that mean (section 9).
+
+One set of bank constraints must hold in all four placements, because the bank
+has one abstract and one timing model. Mirroring leaves the bank's internal paths
+unchanged, and its pins and clock pin face the die centre in all four
+orientations. The top's worst paths are about equally long in both directions.
+Accumulate requests leave the skid buffers at the west end for the east banks,
+and writeback reads leave the sequencer at the east end for the west banks,
+each about 150 um along the band and 50 um across it. The split is checked at
+the top's trial placement of all four instances. If it moves, it moves as one
+value for all four, never per instance.
+
+Hold across the boundary is checked at the fast corner with 8 ps uncertainty.
+The top registers that launch into the bank and the bank's port registers are
+balanced at the fast corner, because the gated and ungated clock branches have
+different insertion delays.
+
+6.3 Scan chains
+---------------
+
+The chains are assigned as given in the following table.
+
+======================== ============ ========================
+Chains                   Clock        Passes through
+======================== ============ ========================
+0 to 2                   ``clk``      top
+3                        ``pclk``     top (APB bus side)
+``4b+4`` to ``4b+7``     ``clk``      bank ``b``
+======================== ============ ========================
+
+Each bank has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top
+has 20 chains in all. No chain ends on the first stage of a synchronizer.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The die is a rectangle of about 310 um by 258 um (1.20:1). A bank sits in each
+corner, and a band 100 um high runs across the middle. The outline follows
+from the bank size, as given in the following table.
+
+============ =============================== ==========
+Dimension    Sum (um)                        Total (um)
+============ =============================== ==========
+Width        149 (bank) + 12 + 149 (bank)    310
+Height       79 (bank) + 100 (band) + 79     258
+Area         4 banks 47,084, band 31,000,    79,980
+             channels 1,896
+============ =============================== ==========
+
+The two bank columns are 12 um apart, and that plain channel is the only one,
+at the limit of 12 um. The band's height is set by the two staging buffers,
+which stand one above the other (93.6 um) at its east end and leave 6.4 um.
+
+7.2 Regions
+-----------
+
+The regions of the die are listed in the following table. Coordinates are in
+um from the southwest corner.
+
+================= ======================== ============================================
+Region            Place (x, y)             Contents
+================= ======================== ============================================
+``u_bank0``       0-149, 179-258           port edge facing the band, R0
+``u_bank1``       161-310, 179-258         port edge facing the band, MY
+``u_bank2``       0-149, 0-79              port edge facing the band, MX
+``u_bank3``       161-310, 0-79            port edge facing the band, R180
+band west         0-80, 79-179             accumulate pins, skid buffers, arbiter
+band middle       80-230, 79-179           crossbar spine, per-bank selects under each
+                                           bank's pins, return crossbar, converters
+band east         230-310, 79-179          staging buffers stacked with pins facing
+                                           west, row output registers, writeback pins
+north channel     149-161, 179-258         APB, clock, reset and scan pins, with the
+                                           APB block at its south end
+================= ======================== ============================================
+
+7.3 Bank
+--------
+
+Each bank is 149 um by 79 um. Eight macro stacks stand along its outer edge.
+Each stack is a 128x64 regfile above its lane's 32x46 regfile, in mirrored
+pairs with pin edges facing a shared logic channel that holds the datapath of
+two lanes. The 28 um strip along the port edge holds the port registers, the
+return register and the control. The bank's dimensions add up as given in the
+following table.
+
+======================== =============================== ==========
+Dimension                Sum (um)                        Total (um)
+======================== =============================== ==========
+Stack height             33.60 + 16.80                   50.40
+Bank height              50.40 + 28 (port strip)         78.4 of 79
+Pair width               8.36 + 20 (channel) + 8.36      36.72
+Bank width               4 pairs of 36.72                146.9 of 149
+======================== =============================== ==========
+
+The bank's ports sit on M3 and M5 along the inner 68 um of the port edge. After
+mirroring they face the die centre in all four places, at x 81 to 149 in the
+west banks and x 161 to 229 in the east banks. Both spans lie inside the band
+middle and leave its ends free for the accumulate entry and the staging
+buffers. The bank's clock pin sits at the inner corner of the port edge.
+
+7.4 Pins
+--------
+
+The pin count on each edge and the track use it needs are given in the
+following table.
+
+=================== ====== ==================== ========== ========
+Pins                Count  Span                 Tracks     Use
+=================== ====== ==================== ========== ========
+Bank port edge      1,056  68 um, M3 and M5     3,305      32%
+Top west edge       1,064  100 um, M4 and M6    3,645      29%
+Top east edge       287    100 um, M4 and M6    3,645      8%
+Top north edge      127    12 um, M5 and M7     437        29%
+=================== ====== ==================== ========== ========
+
+The pitches are 36 nm on M3, 48 nm on M4 and M5, and 64 nm on M6 and M7.
+
+7.5 Band routing
+----------------
+
+The busiest cut across the band lies just west of the centre. Both accumulate
+requests (2 x 531 wires) cross it on their way to the east banks, and the
+merged return of the two west banks (512 wires) crosses it on its way to the
+centre return register. With control that is about 1,600 wires. The band's
+100 um holds 2,083 M4 and 1,562 M6 tracks, 3,645 in all, and the cut uses 44%
+of them.
+
+7.6 Utilization
+---------------
+
+The bank's core is sized so that final utilization (cells, taps and macros
+over the core) is 52%. The arithmetic is given in the following table, taking
+the core as the bank outline.
+
+============================================ ============
+Item                                         Area (um2)
+============================================ ============
+Bank core, 149 x 79                          11,771
+Macros, 8 x (8.36 x 33.60 + 6.08 x 16.80)    3,064
+Cells, taps and macros at 52%                6,121
+Left for cells and taps                      3,057
+============================================ ============
+
+The 24,000-cell estimate then averages 0.13 um2 per cell, which the first
+synthesis confirms or moves. Utilization at the top is what the outline
+leaves, and it is reported, not set.
+
+8 Power Grid
+============
+
+The layers of each level are given in the following table.
+
+=============== ============== ================================== ===================
+Level           Signal layers  Power                              Supply feed
+=============== ============== ================================== ===================
+``arf_bank``    M2 to M6       M1 rails, M5 and M6 straps         M6 straps as pins
+``geoduck_arf`` M2 to M7       M7 macro grid over each bank,      bump sites on M9
+                               M7, M8 and M9 straps over the die
+=============== ============== ================================== ===================
+
+M8 and M9 carry power only. The top is fed at the parent's bump sites on M9,
+50 um apart for each rail, given to the sign-off run as the power sources.
+Each bump is modelled as source points along the straps under a 16 um pad. The
+M8 and M9 straps are denser over the banks' macro rows.
+
+The static IR drop limit of 3% per rail is shared out between the levels,
+because the drop from the bumps to the bank pins adds to the drop inside the
+bank. The shares at the typical supply of 0.70 V are given in the following
+table.
+
+=========== ======== ==========
+Level       Share    Drop (mV)
+=========== ======== ==========
+bank        0.75%    5.25
+top         2.25%    15.75
+total       3.00%    21.00
+=========== ======== ==========
+
+The bank's grid is short and fed from its M6 pins, and carries only the
+bank's current. The top carries the current of all four banks from the bumps
+down through M9, M8 and M7, and gets the larger share.
+
+Macro power for this analysis is given in the following table.
+
+======================== ========== ============ ==========
+Macro                    Each (mW)  Count        Total (mW)
+======================== ========== ============ ==========
+``fakeregfile_128x64``   2.0        32           64.0
+``fakeregfile_32x46``    0.8        32           25.6
+``fakeram7_64x256``      3.0        2            6.0
+======================== ========== ============ ==========
+
+One bank's regfiles draw 22.4 mW over a macro row of 149 um by 50.4 um, about
+3.0 W/mm2. This density sets the extra M8 and M9 straps over the macro rows.
+
+9 Clocking
+==========
+
+``clk`` enters in the north channel above the die centre. The four bank clock
+pins sit at the inner corners of the port edges, each about 50 um from the
+centre, so the top's tree can reach all four with equal insertion delay. The ``pclk``
+tree serves only the APB bus side at the south end of the north channel.
+
+Clock gates sit one level below each clock root, one for each group of data
+registers with a common enable. Only valid bits, handshake state and the reset
+pipeline run free. Gating near the root stops the data registers between
+kernels, and it is what holds the idle power to its target (section 11.3).
+Each gate's enable includes the reset of its domain, and ``test_mode`` opens
+all gates in shift mode.
+
+The gated and ungated branches have different insertion delays. The top's
+launch registers toward the banks and the banks' port registers are balanced
+at the fast corner, and each level keeps its port registers near the mean
+clock arrival that its budgets count from (section 6.2).
+
+The paths between ``clk`` and ``pclk`` pass only through the handshake of
+section 5.5 and the reset synchronizers. Each is bounded by a maximum delay
+with its hold check removed, and the reason for each exception is written
+above it in the constraints.
+
+10 Size
+=======
+
+The first estimates are given in the following table.
+
+================= ================= ==================== ========
+Level             Cells (estimate)  Of which registers   Macros
+================= ================= ==================== ========
+``arf_bank``      24,000            about 2,600          16
+``geoduck_arf``   16,000            about 4,400          2
+Unique            40,000                                 18
+Whole, as placed  112,000                                66
+================= ================= ==================== ========
+
+The measured counts are entered in the following table. They come from the
+first synthesis and the first placement, with ``WB_CONVERTERS`` as set then,
+and are not known yet.
+
+================= ===================== ===================== ========
+Level             Cells                 Registers             Macros
+================= ===================== ===================== ========
+``arf_bank``      (first synthesis)     (first synthesis)     16
+``geoduck_arf``   (first synthesis)     (first synthesis)     2
+Whole, as placed  (first placement)                           66
+================= ===================== ===================== ========
+
+The converters move the size most. ``WB_CONVERTERS`` is set at the first
+synthesis, among the values that meet the latency limit (section 5.2), to come
+nearest the top's estimate. Neither level is padded or cut to meet its
+estimate. The sign-off size check holds each level's synthesized netlist to at
+most 1.5 times the planned cells in its locked limits.
+
+11 Verification and Sign-off
+============================
+
+11.1 Testbench
+--------------
+
+This specification and a reference model come before the RTL. The top-level
+testbench is self-checking against the model, drives only the ports, and tests
+the banks where they stand. Where the Geoduck-ARF Interface Specification
+leaves an outcome free, the scoreboard accepts every allowed outcome and
+nothing else. The runs are listed in the following table.
+
+=========================== =========================================================
+Run                         Stimulus
+=========================== =========================================================
+``+test=workload``          both ports every cycle on different banks, long strided
+                            writebacks on the other banks, then an idle stretch
+``+test=chains``            back-to-back adds to one index on every lane, both
+                            regions, both ports
+``+test=acc_vs_wb``         accumulate against writeback read of one index, full
+                            skid buffer, read then accumulate in the next slot
+``+test=same_bank``         both ports on one bank, and on one index in one cycle
+``+test=clear``             clears in mid-traffic, writes and a second CLEAR during
+                            a walk, ``CLEAR_BUSY``
+``+test=bounds``            out-of-bounds accumulates and rows, ``LOWER`` above
+                            ``UPPER``, sticky status, unmapped addresses
+``+test=backpressure``      a full staging queue, random ``wbrow_ready``,
+                            back-to-back requests
+``+test=convert``           FP32 in every rounding mode and several ``FP_SCALE``
+                            values, INT32 saturation beyond 33 bits
+``+test=reset_core``        core reset alone at its minimum length in mid-traffic
+``+test=reset_apb``         APB reset alone in each cycle of a crossing
+``+test=reset_both``        both resets together, released in either order
+``+test=random +seed=1``    mixed random traffic with random back-pressure
+=========================== =========================================================
+
+Each reset run asserts its reset at the minimum length from a random start, and
+makes an access in the first cycle after the reset ends.
+
+11.2 Figures
+------------
+
+The workload run prints the figures in the following table, and the locked
+limits bound them.
+
+====================================== ========= ==============================================
+Figure line                            Bound     Measured as
+====================================== ========= ==============================================
+``FIGURE accumulates_per_kcycle N``    >= 2000   accumulate handshakes on both ports over 1,000
+                                                 steady cycles
+``FIGURE chain_adds_per_kcycle N``     >= 1000   handshakes on one port to one index over 1,000
+                                                 cycles
+``FIGURE writeback_rows_per_kcycle N`` >= 500    rows on ``wbrow_*`` over 1,000 steady cycles,
+                                                 in windows at several phases
+====================================== ========= ==============================================
+
+It also prints ``writeback_port_latency_cycles`` for information, and
+``idle_start_ns`` and ``idle_end_ns`` around the idle stretch used for idle
+power.
+
+11.3 Project scripts
+--------------------
+
+The sign-off command does not measure all targets. The project's scripts
+cover the rest, as listed in the following table.
+
+================================ ===================================================
+Script                           Measures
+================================ ===================================================
+writeback latency                handshake to staging write, farthest bank, counts
+                                 1 and 64, at most 8
+``scripts/check_floorplan``      utilization, keep-outs, pin sides and span, macro
+                                 orientation, chains, routing layers
+channel width                    plain channels between partitions, at most 12 um
+Vt mix                           SLVT at most 32% of cells, LVT open
+idle power                       standard-cell power in the idle window, at most 15%
+                                 of the workload's
+flat timing                      both levels flat with extracted parasitics
+scan shift                       a shift simulation through every chain
+four-state reset                 no control output unknown after reset (Icarus)
+================================ ===================================================
+
+11.4 Sign-off
+-------------
+
+Each level has a sign-off configuration, which includes its locked
+limits. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also
+at FF, with a setup uncertainty of 30 ps and a hold uncertainty of 8 ps, in
+both modes. The bank is hardened and signed off first, and the top is then
+signed off with the bank's abstract and timing model. The design is signed
+off when one full run gives a pass at both levels and the project's scripts
+pass.
+
+CI runs the lock, design and bench checks, with mutants once the testbench
+passes and coverage from RTL freeze on. It also runs the flow of the bank
+through global placement, ``signoff run --early`` on each level, and the
+floorplan check. The
+full run rebuilds both levels from a clean checkout to GDS. It runs outside CI,
+and until it passes each miss stands in the pending list with its figure.
