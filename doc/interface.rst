@@ -307,9 +307,10 @@ A write to CLEAR sets every accumulator of the selected region whose index is
 in bounds to zero, in all lanes and all banks. The clear starts once the
 accumulates accepted before the command reached the core have been applied.
 It walks one row of every bank per cycle from ``LOWER[8:2]`` to
-``UPPER[8:2]``, so a full wide region takes 128 cycles. ``STATUS.CLEAR_BUSY``
-reads 1 while it runs. The CLEAR write itself completes once the walk has
-started.
+``UPPER[8:2]``, so a full wide region takes 128 cycles. The CLEAR write itself
+completes once the walk has started. ``STATUS.CLEAR_BUSY`` reads 1 from the time the CLEAR command reaches the
+core until the walk has finished. Every write waits while it is 1, including
+writes to STATUS and to unmapped addresses.
 
 7 Resets
 ========
@@ -337,7 +338,7 @@ it falls and is released two to three edges after it rises. With
 
 While the core is in reset, ``acc0_ready``, ``acc1_ready`` and
 ``wbreq_ready`` are 0 and ``wbrow_valid`` is 0. These ready outputs fall no
-later than the third edge after ``rst_n`` falls, and rise no earlier than the
+later than the fourth edge after ``rst_n`` falls, and rise no earlier than the
 edge at which both banks and the top have left reset, at most 8 edges after
 ``rst_n`` rises. No port accepts a transfer while the logic behind it is in
 reset.
@@ -350,16 +351,22 @@ clear in progress stops, leaving its region partly cleared. CONFIG, the bounds
 and STATUS return to their reset values. Every other accumulator keeps its
 value.
 
-An APB access that is waiting for the core waits until the core has left
-reset, and is then performed. An access that the core had already performed
-completes normally.
+An APB access that is waiting for the core, or that is in transfer when the
+core is reset, waits until the core has left reset and is then performed. The
+core cannot tell whether it had performed the access before its reset, so the
+access may be performed twice. A read then returns either the value before the
+reset or the reset value, and a write leaves either its value or the reset
+value. A CLEAR performed again after the reset uses the reset bounds, so it
+clears the whole region. Software that resets the core alone therefore clears
+and configures again before use, as it must after any core reset.
 
 7.3 APB reset alone
 -------------------
 
 While the APB block is in reset, ``pready`` is 0 and no access is answered. An
 access in progress is abandoned. If the core had already performed it, its
-effect remains, otherwise it has none. The core's registers and all traffic
+effect remains, otherwise it has none. A master that still holds ``psel``
+after the reset ends has its access answered as a new one. The core's registers and all traffic
 on ``clk`` are not affected.
 
 7.4 Both resets
