@@ -204,8 +204,10 @@ With ``wbrow_ready`` held at 1, rows leave one every ``ceil(8 /
 WB_CONVERTERS)`` cycles once the first row has left, and a request accepted
 while another is in progress continues the same cadence without a gap. With
 ``WB_CONVERTERS`` = 4 this is one row every two cycles, so any 1,000 steady
-cycles carry exactly 500 rows. Up to 128 converted rows wait in the staging
-queue while ``wbrow_ready`` is 0, and reads stop when the queue has no room.
+cycles carry exactly 500 rows. While ``wbrow_ready`` is 0, converted rows
+wait in the staging queue (128 rows) and in the output stage (two rows), and
+reads stop once 128 rows have been read from the banks but not yet taken
+from the queue.
 
 The latency from the request handshake to the write of the first converted
 row into the staging queue is 8 cycles for the farthest bank with no
@@ -307,7 +309,8 @@ A write to CLEAR sets every accumulator of the selected region whose index is
 in bounds to zero, in all lanes and all banks. The clear starts once the
 accumulates accepted before the command reached the core have been applied.
 It walks one row of every bank per cycle from ``LOWER[8:2]`` to
-``UPPER[8:2]``, so a full wide region takes 128 cycles. The CLEAR write itself
+``UPPER[8:2]``, so a full wide region takes 128 cycles. A CLEAR with ``LOWER`` greater than
+``UPPER`` clears nothing and completes at once. The CLEAR write itself
 completes once the walk has started. ``STATUS.CLEAR_BUSY`` reads 1 from the time the CLEAR command reaches the
 core until the walk has finished. Every write waits while it is 1, including
 writes to STATUS and to unmapped addresses.
