@@ -354,14 +354,14 @@ clear in progress stops, leaving its region partly cleared. CONFIG, the bounds
 and STATUS return to their reset values. Every other accumulator keeps its
 value.
 
-An APB access that is waiting for the core, or that is in transfer when the
-core is reset, waits until the core has left reset and is then performed. The
-core cannot tell whether it had performed the access before its reset, so the
-access may be performed twice. A read then returns either the value before the
-reset or the reset value, and a write leaves either its value or the reset
-value. A CLEAR performed again after the reset uses the reset bounds, so it
-clears the whole region. Software that resets the core alone therefore clears
-and configures again before use, as it must after any core reset.
+An APB access that the core has not yet performed when it is reset waits
+until the core has left reset and is then performed once, with the registers
+as they are then. A CLEAR that has not started is performed in the same way,
+with the bounds in force after the reset. An access that the core had already
+performed completes normally and is not performed again. A write made shortly
+before a core reset may therefore be undone by the reset, and a read may
+return the value from before it. Software that resets the core alone
+configures and clears again before use.
 
 7.3 APB reset alone
 -------------------

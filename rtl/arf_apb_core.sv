@@ -59,8 +59,6 @@ module arf_apb_core (
 
   state_t      state;
   state_t      state_next;
-  logic [4:0]  settle_count;
-  logic        settled;
   logic        request_sync;
   logic        capture;
   logic        command_clk;
@@ -93,35 +91,24 @@ module arf_apb_core (
   logic [31:0] read_value;
 
   // ==========================================================================
-  // Request synchronizer and settle time
+  // Request synchronizer
   // ==========================================================================
 
+  // The handshake state survives a core reset, so an access that the core has
+  // answered is never performed again. It returns to idle when the request
+  // falls, which an APB reset forces.
   arf_sync u_request_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_sync)
   );
-
-  // The request is ignored for 31 cycles after a core reset. An acknowledge
-  // cut short by the reset may still be seen on pclk, and the wait keeps the
-  // response unchanged until pclk has sampled it and dropped the request,
-  // which takes up to three pclk cycles.
-  assign settled = &settle_count;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      settle_count <= '0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 5'd1;
-    end
-  end
 
   // ==========================================================================
   // Command capture
   // ==========================================================================
 
-  assign capture = (state == IDLE) & settled & request_sync;
+  assign capture = (state == IDLE) & request_sync;
 
   arf_clock_gate u_command_gate (
     .clk         (clk),
@@ -151,7 +138,7 @@ module arf_apb_core (
   // Writes wait while a clear is requested or running. A clear then uses the
   // bounds in force when its CLEAR write was made.
   assign write_hold    = clear_request | clear_busy;
-  assign perform       = (state == COMMAND) & request_sync & (!command_write | !write_hold);
+  assign perform       = (state == COMMAND) & request_sync & core_rst_n & (!command_write | !write_hold);
   assign write_perform = perform & command_write;
   assign clear_start   = write_perform & select_clear;
 
@@ -160,7 +147,7 @@ module arf_apb_core (
   // ==========================================================================
 
   // A request that falls before it is answered was dropped by an APB reset.
-  // Its command is abandoned.
+  // Its command is abandoned. A command waits for the end of a core reset.
   always_comb begin
     state_next = state;
     case (state)
@@ -181,6 +168,8 @@ module arf_apb_core (
       CLEAR_WAIT: begin
         if (!request_sync) begin
           state_next = IDLE;
+        end else if (!core_rst_n) begin
+          state_next = COMMAND;
         end else if (clear_accept) begin
           state_next = ANSWER;
         end
@@ -193,8 +182,10 @@ module arf_apb_core (
     endcase
   end
 
+  // A core reset cancels a CLEAR that has not started, and the command is
+  // performed again once the core has left reset.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!request_sync) begin
       state       <= IDLE;
       acknowledge <= 1'b0;
     end else begin
