@@ -342,7 +342,7 @@ it falls and is released two to three edges after it rises. With
 While the core is in reset, ``acc0_ready``, ``acc1_ready`` and
 ``wbreq_ready`` are 0 and ``wbrow_valid`` is 0. These ready outputs fall no
 later than the fourth edge after ``rst_n`` falls, and rise no earlier than the
-edge at which both banks and the top have left reset, at most 8 edges after
+edge at which all four banks and the top have left reset, at most 8 edges after
 ``rst_n`` rises. No port accepts a transfer while the logic behind it is in
 reset.
 
@@ -427,4 +427,13 @@ and writes it at E4. A read returns at E3 on ``ret_data`` with ``ret_valid``
 high for one cycle, and ``ret_data`` holds its value until the next read. An
 integer result is returned sign-extended to 64 bits. A clear writes zeros to
 every lane. Operations are applied in the order they are taken, and a read or
-add always sees every earlier operation on its row.
+add always sees every earlier operation on its row. ``op_mask`` and
+``op_addend`` are ignored by a clear and a read, ``op_row[6:5]`` by the
+integer region, and bits 63 to 46 of each integer addend by the add.
+
+The bank registers ``rst_n`` once more at its port and acts on it one edge
+after it samples it low. An operation is completed, in all lanes, if it was
+taken at least two edges before that first low sample, and is dropped in all
+lanes otherwise. ``ret_valid`` is 0 during reset and ``ret_data`` is undefined
+after a reset until the first read. The first operation is taken at the
+second edge that samples ``rst_n`` high.
