@@ -44,6 +44,7 @@ module geoduck_arf_tb;
   } accept_t;
 
   real   period_ns      = 1.0;
+  real   clk_period_ns  = 1.0;
   real   pclk_offset_ns = 3.7;
   string test_name      = "workload";
   int    seed           = 1;
@@ -1711,6 +1712,24 @@ module geoduck_arf_tb;
       if (!completed) fail("APB read in the first cycle after the APB reset was abandoned");
       expect_register(ADDR_WIDE_BOUNDS, WIDE_BOUNDS_RESET);
       stop_traffic();
+
+      // Access held across an APB reset, with the core slower than pclk. The
+      // core then still holds the acknowledge of the access before the reset
+      // when the APB block leaves reset, and the held access must wait for
+      // it to fall instead of taking the old response.
+      @(negedge clk);
+      clk_period_ns = 200.0;
+      for (int variant = 0; variant < 2; variant++) begin
+        reg_read(ADDR_INT_BOUNDS, data);
+        apb_reset_pulse(4);
+        if (variant == 0) apb_access(1'b0, ADDR_WIDE_BOUNDS, 32'h0, data, completed);
+        else apb_access(1'b1, ADDR_CONFIG, make_config(2, -24), data, completed);
+        if (!completed) fail("APB access held across the APB reset was abandoned");
+      end
+      expect_register(ADDR_CONFIG, make_config(2, -24));
+      @(negedge clk);
+      clk_period_ns = period_ns;
+
       check_region(REGION_WIDE);
       check_region(REGION_INT);
     endtask
@@ -1914,9 +1933,10 @@ module geoduck_arf_tb;
     endcase
     void'($value$plusargs("pclk_offset_ns=%f", pclk_offset_ns));
     void'($urandom(seed));
+    clk_period_ns = period_ns;
 
     fork
-      forever #(period_ns / 2.0) clk = !clk;
+      forever #(clk_period_ns / 2.0) clk = !clk;
       begin
         #(pclk_offset_ns);
         forever begin
