@@ -1,0 +1,82 @@
+# ============================================================================
+# config.mk : arf_bank flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = arf_bank
+export DESIGN_NICKNAME = arf_bank
+export PLATFORM        = asap7
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+export MACRO_LEFS      = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Standard cells first, so that the session keeps their ps and fF units
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+export SDC_FILE        = constraints/arf_bank.flow.sdc
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES      = rtl/arf_bank.sv \
+                            rtl/arf_bank_ctrl.sv \
+                            rtl/arf_bank_lane.sv \
+                            rtl/arf_bank_adder.sv \
+                            rtl/arf_regfile_wide.sv \
+                            rtl/arf_regfile_int.sv \
+                            rtl/arf_clock_gate.sv
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 2,760 sites by 276 rows. The die is one row taller than the core at the
+# south and north edges, so the outer rails keep their vias.
+export DIE_AREA            = 0 0    149.04 75.06
+export CORE_AREA           = 0 0.27 149.04 74.79
+
+export POST_FLOORPLAN_TCL  = flow/lib/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = flow/arf_bank/floorplan.tcl
+export TAPCELL_TCL         = flow/lib/tapcell.tcl
+export PDN_TCL             = flow/arf_bank/pdn.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = flow/arf_bank/pins.tcl
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M3 M5
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/repair_place.tcl
+export SCAN_CHAINS           = clk:0 clk:1 clk:2 clk:3
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The typical view is only written for the top's typical corner
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)

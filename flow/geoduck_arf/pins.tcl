@@ -1,0 +1,38 @@
+# ============================================================================
+# pins.tcl : geoduck_arf ports by edge
+# ============================================================================
+
+# Accumulate ports on the west end of the band, writeback request and rows
+# on its east end, and APB, clocks, resets and scan in the north channel.
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set die_top [ord::dbu_to_microns [$die yMax]]
+
+set bank_height [ord::dbu_to_microns [[[$block findInst u_bank0] getMaster] getHeight]]
+set bank_width  [ord::dbu_to_microns [[[$block findInst u_bank0] getMaster] getWidth]]
+set core [$block getCoreArea]
+set band_bottom [expr {[ord::dbu_to_microns [$core yMin]] + $bank_height + 2.0}]
+set band_top    [expr {[ord::dbu_to_microns [$core yMax]] - $bank_height - 2.0}]
+set channel_left  [expr {$bank_width + 0.5}]
+set channel_right [expr {[ord::dbu_to_microns [$die xMax]] - $bank_width - 0.5}]
+
+set accumulate {}
+set writeback  {}
+set control    {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  } elseif {[string match acc* $name]} {
+    lappend accumulate $name
+  } elseif {[string match wbreq_* $name] || [string match wbrow_* $name]} {
+    lappend writeback $name
+  } else {
+    lappend control $name
+  }
+}
+
+set_io_pin_constraint -pin_names $accumulate -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names $writeback  -region right:$band_bottom-$band_top
+set_io_pin_constraint -pin_names $control    -region top:$channel_left-$channel_right

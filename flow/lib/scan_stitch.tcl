@@ -1,0 +1,204 @@
+# ============================================================================
+# scan_stitch.tcl : stitch scan chains by placed location
+# ============================================================================
+
+# Each CLOCK:INDEX entry of SCAN_CHAINS is one chain through the registers
+# of that clock, taken in a serpentine over 5 um strips. A synchronizer's
+# first stage is always followed by its second stage, so no chain ends on a
+# first stage and the first stage feeds nothing but the second.
+
+namespace eval ::scan_stitch {
+  variable strip_um 5.0
+}
+
+# Clock port reached from a clock pin through buffers, inverters and gates
+proc ::scan_stitch::clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set next [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set next [$inst findITerm A]
+    } else {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc ::scan_stitch::port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 9111 "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Serpentine order: strips from south to north, alternating direction
+proc ::scan_stitch::order {insts} {
+  variable strip_um
+  set strip [ord::microns_to_dbu $strip_um]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+  return [lmap item $sorted {lindex $item 3}]
+}
+
+# Second stages follow their first stages. A synchronizer holds two
+# registers, and the second is named after its output, so it is found as
+# the other register in the first stage's scope.
+proc ::scan_stitch::pair_synchronizers {insts} {
+  set partner {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {![regexp {^(.*\.)stage1[^.]*$} $name -> scope]} {
+      continue
+    }
+    set others {}
+    foreach other $insts {
+      set other_name [$other getName]
+      if {$other_name ne $name && [string first $scope $other_name] == 0
+          && [string first . [string range $other_name [string length $scope] end]] < 0} {
+        lappend others $other
+      }
+    }
+    if {[llength $others] != 1} {
+      utl::error FLW 9112 "scan_stitch: $name has [llength $others] other registers in its synchronizer"
+    }
+    dict set partner $name [lindex $others 0]
+  }
+  set seconds [lmap inst [dict values $partner] {$inst getName}]
+  set ordered {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {$name in $seconds} {
+      continue
+    }
+    lappend ordered $inst
+    if {[dict exists $partner $name]} {
+      lappend ordered [dict get $partner $name]
+    }
+  }
+  return $ordered
+}
+
+proc ::scan_stitch::connect_chain {block index cells} {
+  set previous [port_net $block "scan_in\[$index\]"]
+  foreach inst $cells {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties the chain output low until this point
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  if {$out_term eq "NULL"} {
+    utl::error FLW 9113 "scan_stitch: no port scan_out\[$index\]"
+  }
+  set tied_net [$out_term getNet]
+  if {$tied_net ne "NULL"} {
+    $out_term disconnect
+    set loads 0
+    set drivers {}
+    foreach iterm [$tied_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$tied_net getBTerms]] == 0} {
+      foreach driver $drivers {
+        if {[regexp {^TIE} [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      odb::dbNet_destroy $tied_net
+    }
+  }
+  $out_term connect $previous
+}
+
+proc ::scan_stitch::run {chains} {
+  set block [ord::get_db_block]
+
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[[$inst findITerm SI] getNet] ne "NULL"} {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq ""} {
+      utl::error FLW 9114 "scan_stitch: [$inst getName] has no clock port"
+    }
+    dict lappend domains $root $inst
+  }
+
+  set per_domain {}
+  foreach chain $chains {
+    lassign [split $chain :] clock index
+    dict lappend per_domain $clock $index
+  }
+  foreach clock [dict keys $domains] {
+    if {![dict exists $per_domain $clock]} {
+      utl::error FLW 9115 "scan_stitch: no chain for the registers on $clock"
+    }
+  }
+
+  dict for {clock indices} $per_domain {
+    if {![dict exists $domains $clock]} {
+      utl::error FLW 9116 "scan_stitch: no registers on $clock"
+    }
+    set cells [pair_synchronizers [order [dict get $domains $clock]]]
+    set total [llength $cells]
+    set count [llength $indices]
+    set start 0
+    for {set k 0} {$k < $count} {incr k} {
+      set stop [expr {($total * ($k + 1)) / $count}]
+      while {$stop < $total
+             && [regexp {stage1} [[lindex $cells [expr {$stop - 1}]] getName]]} {
+        incr stop
+      }
+      set segment [lrange $cells $start [expr {$stop - 1}]]
+      connect_chain $block [lindex $indices $k] $segment
+      utl::info FLW 9117 "scan_stitch: chain [lindex $indices $k] on $clock, [llength $segment] cells"
+      set start $stop
+    }
+  }
+}
+
+::scan_stitch::run $::env(SCAN_CHAINS)

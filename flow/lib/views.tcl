@@ -1,0 +1,33 @@
+# ============================================================================
+# views.tcl : bank abstract and timing view for one corner
+# ============================================================================
+
+# Each corner is written in a session of its own. With several corners
+# loaded, every view would get the slow corner's clock-to-output.
+
+set corner   $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+set design   $::env(DESIGN_NAME)
+
+source $::env(PLATFORM_TCL)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+# Without port drivers, see the bank's common constraints
+set ::arf_timing_model 1
+read_sdc $::env(VIEW_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model would otherwise carry the source latency in every arc
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${design}_${corner} -cell_name $design \
+  $view_dir/${design}_${corner}.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
