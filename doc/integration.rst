@@ -6,7 +6,7 @@ Geoduck-ARF Integration Notes
 =======
 
 Geoduck-ARF is the accumulator register file of one GPU execution unit. It is
-delivered as one hard block of about 310 um by 258 um in ASAP7, which contains
+delivered as one hard block of 310.08 um by 258.66 um in ASAP7, which contains
 four placed copies of the hardened bank ``arf_bank``. The core logic runs on
 ``clk`` at 1.0 GHz and the APB bus side on ``pclk`` at 100 MHz. Its behaviour at
 the ports is defined in the Geoduck-ARF Interface Specification, and its design
@@ -52,9 +52,9 @@ has no pins.
 ========= ======================= ======= =====================================
 Edge      Span (um)               Pins    Interfaces
 ========= ======================= ======= =====================================
-west      y 79 to 179             1,064   ``acc0_*``, ``acc1_*``
-east      y 79 to 179             287     ``wbreq_*``, ``wbrow_*``
-north     x 149 to 161            127     APB, clocks, resets, scan
+west      y 77 to 182             1,064   ``acc0_*``, ``acc1_*``
+east      y 77 to 182             287     ``wbreq_*``, ``wbrow_*``
+north     x 150 to 160            127     APB, clocks, resets, scan
 ========= ======================= ======= =====================================
 
 The LEF abstract gives the place and layer of each pin.

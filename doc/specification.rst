@@ -482,22 +482,23 @@ has 20 chains in all. No chain ends on the first stage of a synchronizer.
 7.1 Outline
 -----------
 
-The die is a rectangle of about 310 um by 258 um (1.20:1). A bank sits in each
-corner, and a band 100 um high runs across the middle. The outline follows
-from the bank size, as given in the following table.
+The die is a rectangle of 310.08 um by 258.66 um (1.20:1). A bank sits in
+each corner, and a band about 108 um high runs across the middle. The outline
+follows from the bank size, as given in the following table.
 
-============ =============================== ==========
-Dimension    Sum (um)                        Total (um)
-============ =============================== ==========
-Width        149 (bank) + 12 + 149 (bank)    310
-Height       79 (bank) + 100 (band) + 79     258
-Area         4 banks 47,084, band 31,000,    79,980
-             channels 1,896
-============ =============================== ==========
+============ ===================================== ==========
+Dimension    Sum (um)                              Total (um)
+============ ===================================== ==========
+Width        149.04 (bank) + 12 + 149.04 (bank)    310.08
+Height       75.06 (bank) + 108.54 (band) + 75.06  258.66
+============ ===================================== ==========
 
 The two bank columns are 12 um apart, and that plain channel is the only one,
-at the limit of 12 um. The band's height is set by the two staging buffers,
-which stand one above the other (93.6 um) at its east end and leave 6.4 um.
+at the limit of 12 um. The band must hold the two staging buffers, which
+stand one above the other (93.6 um) at its east end. The plan's bank was 79 um
+high for 24,000 cells. The first synthesis gave about 15,300 cells, so the
+bank's port strip was cut at trial placement to keep the bank near its
+utilization target, and the band took the height that this freed.
 
 7.2 Regions
 -----------
@@ -508,26 +509,26 @@ um from the southwest corner.
 ================= ======================== ============================================
 Region            Place (x, y)             Contents
 ================= ======================== ============================================
-``u_bank0``       0-149, 179-258           port edge facing the band, R0
-``u_bank1``       161-310, 179-258         port edge facing the band, MY
-``u_bank2``       0-149, 0-79              port edge facing the band, MX
-``u_bank3``       161-310, 0-79            port edge facing the band, R180
-band west         0-80, 79-179             accumulate pins, skid buffers, arbiter
-band middle       80-230, 79-179           crossbar spine, per-bank selects under each
+``u_bank0``       0-149, 184-259           port edge facing the band, R0
+``u_bank1``       161-310, 184-259         port edge facing the band, MY
+``u_bank2``       0-149, 0-75              port edge facing the band, MX
+``u_bank3``       161-310, 0-75            port edge facing the band, R180
+band west         0-80, 75-184             accumulate pins, skid buffers, arbiter
+band middle       80-230, 75-184           crossbar spine, per-bank selects under each
                                            bank's pins, return crossbar, converters
-band east         230-310, 79-179          staging buffers stacked with pins facing
+band east         230-310, 75-184          staging buffers stacked with pins facing
                                            west, row output registers, writeback pins
-north channel     149-161, 179-258         APB, clock, reset and scan pins, with the
+north channel     149-161, 184-259         APB, clock, reset and scan pins, with the
                                            APB block at its south end
 ================= ======================== ============================================
 
 7.3 Bank
 --------
 
-Each bank is 149 um by 79 um. Eight macro stacks stand along its outer edge.
+Each bank is 149.04 um by 75.06 um. Eight macro stacks stand along its outer edge.
 Each stack is a 128x64 regfile above its lane's 32x46 regfile, in mirrored
 pairs with pin edges facing a shared logic channel that holds the datapath of
-two lanes. The 28 um strip along the port edge holds the port registers, the
+two lanes. The 24 um strip along the port edge holds the port registers, the
 return register and the control. The bank's dimensions add up as given in the
 following table.
 
@@ -535,9 +536,9 @@ following table.
 Dimension                Sum (um)                        Total (um)
 ======================== =============================== ==========
 Stack height             33.60 + 16.80                   50.40
-Bank height              50.40 + 28 (port strip)         78.4 of 79
+Bank height              50.40 + 24.1 (port strip)       74.5 of 75.06
 Pair width               8.36 + 20 (channel) + 8.36      36.72
-Bank width               4 pairs of 36.72                146.9 of 149
+Bank width               4 pairs of 36.72                146.9 of 149.04
 ======================== =============================== ==========
 
 The bank's ports sit on M3 and M5 along the inner 68 um of the port edge. After
@@ -583,14 +584,14 @@ the core as the bank outline.
 ============================================ ============
 Item                                         Area (um2)
 ============================================ ============
-Bank core, 149 x 79                          11,771
+Bank core, 149.04 x 74.52                    11,106
 Macros, 8 x (8.36 x 33.60 + 6.08 x 16.80)    3,064
-Cells, taps and macros at 52%                6,121
-Left for cells and taps                      3,057
+Cells, taps and macros at 52%                5,775
+Left for cells and taps                      2,711
 ============================================ ============
 
-The 24,000-cell estimate then averages 0.13 um2 per cell, which the first
-synthesis confirms or moves. Utilization at the top is what the outline
+The first synthesis gave about 15,300 cells, and placement left 47% with
+room for the clock tree and hold buffers still to come. Utilization at the top is what the outline
 leaves, and it is reported, not set.
 
 8 Power Grid
@@ -680,17 +681,22 @@ Unique            40,000                                 18
 Whole, as placed  112,000                                66
 ================= ================= ==================== ========
 
-The measured counts are entered in the following table. They come from the
-first synthesis and the first placement, with ``WB_CONVERTERS`` as set then,
-and are not known yet.
+The measured counts are given in the following table, with ``WB_CONVERTERS``
+at 4. Synthesis counts are the ORFS netlist with scan flops not yet swapped
+in. Placed counts leave out tap cells, which are given apart.
 
-================= ===================== ===================== ========
-Level             Cells                 Registers             Macros
-================= ===================== ===================== ========
-``arf_bank``      (first synthesis)     (first synthesis)     16
-``geoduck_arf``   (first synthesis)     (first synthesis)     2
-Whole, as placed  (first placement)                           66
-================= ===================== ===================== ========
+================= ============ ========== ============== =========== ========
+Level             Synthesis    Registers  Placed cells   Tap cells   Macros
+================= ============ ========== ============== =========== ========
+``arf_bank``      15,309       2,646      14,347         1,929       16
+``geoduck_arf``   22,139       3,939      24,944         3,458       2
+Whole, as placed                          82,332         11,174      66
+================= ============ ========== ============== =========== ========
+
+The bank comes to about two thirds of its estimate and the top to about 1.4
+times its estimate. The whole design as placed, taps included, is 93,506
+cells against the estimate of 112,000. Both the clock tree and hold repair
+are still to come.
 
 The converters move the size most. ``WB_CONVERTERS`` is set at the first
 synthesis, among the values that meet the latency limit (section 5.2), to come

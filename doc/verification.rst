@@ -1,0 +1,91 @@
+==============================
+Geoduck-ARF Verification Notes
+==============================
+
+1 Testbench
+===========
+
+The top-level testbench ``geoduck_arf_tb`` drives only the ports of
+``geoduck_arf`` and checks every output against the reference model
+``arf_ref_pkg``. Both were written from the Geoduck-ARF Interface
+Specification. Where the specification leaves an outcome free (section 5, and
+the window of accumulates around a core reset in section 7.2), the scoreboard
+accepts every allowed outcome and nothing else. The banks are tested where
+they stand.
+
+The runs are listed in the following table. Together they take about 5 s of
+simulation time.
+
+============================ ================================================================
+Run                          Stimulus
+============================ ================================================================
+``+test=workload``           both ports on different banks every cycle, back-to-back strided
+                             writebacks on the other banks, then 1,200 idle cycles
+``+test=chains``             back-to-back adds to one index on every lane, both regions
+``+test=acc_vs_wb``          accumulates against writeback reads of one index (O4, O5, R4, R5)
+``+test=same_bank``          both ports on one bank, and on one index in the same cycle
+``+test=clear``              clears in mid-traffic, bounds and CLEAR writes during a walk
+``+test=bounds``             out-of-bounds accumulates and rows, STATUS, ``pslverr``
+``+test=backpressure``       a full staging queue, random ``wbrow_ready``, held row outputs
+``+test=convert``            FP32 in every rounding mode and several scales, INT32 saturation
+                             beyond the 33-bit range
+``+test=reset_core``         core reset in mid-traffic at minimum length, from random starts,
+                             an access in the first cycle after it
+``+test=reset_apb``          APB reset in each cycle of an APB-to-core transfer, and with a
+                             held access and a slow core clock
+``+test=reset_both``         both resets together, released in either order, and a core
+                             reset in each cycle of a transfer
+``+test=random +seed=1``     random mixed traffic with random back-pressure
+============================ ================================================================
+
+The workload run prints the following figures.
+
+=================================== ======= ===========
+Figure                              Value   Bound
+=================================== ======= ===========
+``accumulates_per_kcycle``          2000    at least 2000
+``chain_adds_per_kcycle``           1000    at least 1000
+``writeback_rows_per_kcycle``       500     at least 500
+``writeback_port_latency_cycles``   11      information
+=================================== ======= ===========
+
+The row figure is the smallest count over nine 1,000-cycle windows at
+different phases.
+
+2 Mutants and Coverage
+======================
+
+The sign-off mutation check catches 27 of 30 mutants drawn over all modules
+and 19 of 20 in control logic, against bars of 26 and 14. The coverage check
+passes on the RTL with all runs together. Coverage is not yet part of CI.
+
+Four mutants survive. None of them changes an output in a way that the
+interface specification defines, so no test at the ports can catch them. They
+are listed in the following table with the reason.
+
+=== ========================================== =====================================================
+#   Mutant                                     Why no port-level test can see it
+=== ========================================== =====================================================
+8   a bank lane's operand clock-gate enable    The operand register then loads every cycle. The sum
+    stuck at 1                                 it feeds is stored only when the next stage's lane
+                                               write bit is set, and that bit implies the operand
+                                               was loaded in both designs at the same edge.
+11  the centre return register's load enable   Every row, out-of-bounds rows included, starts with
+    stuck at 1                                 a bank return that reloads all lanes in both designs.
+                                               The extra loads happen only after the register's
+                                               last use in a row.
+17  the reset term of the ``wbrow_data``       ``wbrow_data`` then keeps its old value during a core
+    clock-gate enable stuck at 0               reset instead of loading stale staging data. It
+                                               differs only while ``wbrow_valid`` is 0, where the
+                                               specification leaves it undefined.
+95  a bank's write-stage control clock-gate    The row and region registers of the write stage then
+    enable stuck at 1                          load every cycle. Every reader is masked by the write
+                                               bits, which imply a load in both designs.
+=== ========================================== =====================================================
+
+3 Not Run
+=========
+
+Gate-level simulation of the netlists, the scan shift simulation, the
+four-state reset simulation, the writeback latency script at the staging
+write and the idle-power measurement wait for the first full pass.

@@ -1,0 +1,89 @@
+# Geoduck-ARF
+
+Geoduck-ARF is the accumulator register file of one GPU execution unit, in
+ASAP7 at 1.0 GHz. Two multiply pipes send implicit accumulates of eight 64-bit
+lanes over valid/ready ports on the west edge. A crossbar routes each request
+to one of four bank partitions (`arf_bank`, hardened once and placed four
+times), which add into 64-bit wide and 33-bit integer accumulators. A strided
+writeback reads accumulators back through a return crossbar, rounds them to
+FP32 or saturates them to INT32, and sends 256-bit rows to the general register
+file on the east edge. An APB port on its own 100 MHz clock holds the region
+bounds, the rounding mode, the fixed-point scale and the clear commands.
+
+<img src="runs/geoduck_arf.placed.png" width="420" alt="Top level, placed">
+
+The top level after placement (run P4): the four banks as hardened blocks in
+the corners, the band across the middle, the two staging buffers at its east
+end.
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized with scan flops
+and clock gates and placed on the planned floorplan. Clock trees, routing,
+GDS and the full `signoff run` have not been run yet. The figures below come
+from commit `FIGURES_COMMIT` and the runs named; `runs/README.rst` lists every
+run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, bank, placed | within about 5% of 1.000 ns | +162.7 ps, TNS 0 | P2 |
+| Setup at SS, top, placed | within about 5% of 1.000 ns | +2.9 ps, TNS 0 | P4 |
+| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
+| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench `+test=workload` |
+| Writeback rows per 1,000 cycles | at least 500 | 500 | bench `+test=workload` |
+| Writeback latency to the staging write | at most 8 cycles | 8 by construction (specification, section 5.2); the own script is open | |
+| SLVT share of cells | at most 32% | bank 25.4%, top 11.7% (placed, taps counted) | P2, P4 |
+| Bank utilization | 52% final | 47.2% placed, before the clock tree | P2 |
+| Plain channel between banks | at most 12 um | 11.99 um | P4 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Hold at FF, IR drop, DRC, LVS, idle power | see the requirements | not run | |
+
+Memory figures rest on typical-only views and are estimates.
+
+Open:
+
+- Clock tree, routing, extraction, GDS and the hand-off views (LEF, Liberty,
+  netlist, SPEF, SDC) of both levels; the full `signoff run` of both levels.
+- Flat timing across both levels, the scan shift simulation, the four-state
+  reset simulation, the latency, idle-power, SLVT and channel scripts.
+- Coverage passes its bar on the RTL but is not yet part of CI.
+- Four mutants survive that change no output the interface specification
+  defines (listed in `doc/verification.rst`).
+
+## Use
+
+The tools are those of the machine image: Yosys with `read_slang`, Verilator,
+OpenROAD and OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), and
+the sign-off command `signoff`, which is the project's sign-off. The platform
+is read in place and nothing of it is copied.
+
+Test command (what `.ci/run` calls, about 20 minutes):
+
+    make ci
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bank`, `make top` | a level from RTL through placement and its placed reports |
+| `make images` | the layout pictures of both placed levels |
+| `make early` | `signoff run --early` on both placed levels |
+| `make check-floorplan` | the placed designs against the floorplan and scan targets |
+
+A stage reruns when the content of its inputs changes. `build/` holds every
+result and may be a link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | behavioral models of the three SRAM macros |
+| `tb/` | reference model and self-checking top-level testbench |
+| `constraints/` | SDC by level and mode |
+| `flow/` | flow library and per-level settings, floorplan, pins and power grid |
+| `scripts/` | own checks |
+| `signoff/`, `designs/` | sign-off configuration and limits |
+| `doc/` | specification, interface specification, integration notes, design review |
+| `runs/` | run table and records |
+| `tests/cases/` | bad inputs that the own checks must reject |
