@@ -689,12 +689,12 @@ in. Placed counts leave out tap cells, which are given apart.
 Level             Synthesis    Registers  Placed cells   Tap cells   Macros
 ================= ============ ========== ============== =========== ========
 ``arf_bank``      15,309       2,646      14,347         1,929       16
-``geoduck_arf``   22,139       3,939      24,944         3,458       2
-Whole, as placed                          82,332         11,174      66
+``geoduck_arf``   22,199       3,942      24,798         3,458       2
+Whole, as placed                          82,186         11,174      66
 ================= ============ ========== ============== =========== ========
 
 The bank comes to about two thirds of its estimate and the top to about 1.4
-times its estimate. The whole design as placed, taps included, is 93,506
+times its estimate. The whole design as placed, taps included, is 93,360
 cells against the estimate of 112,000. Both the clock tree and hold repair
 are still to come.
 

@@ -55,11 +55,11 @@ different phases.
 2 Mutants and Coverage
 ======================
 
-The sign-off mutation check catches 27 of 30 mutants drawn over all modules
+The sign-off mutation check catches 28 of 30 mutants drawn over all modules
 and 19 of 20 in control logic, against bars of 26 and 14. The coverage check
 passes on the RTL with all runs together. Coverage is not yet part of CI.
 
-Four mutants survive. None of them changes an output in a way that the
+Three mutants survive. None of them changes an output in a way that the
 interface specification defines, so no test at the ports can catch them. They
 are listed in the following table with the reason.
 
@@ -70,15 +70,11 @@ are listed in the following table with the reason.
     stuck at 1                                 it feeds is stored only when the next stage's lane
                                                write bit is set, and that bit implies the operand
                                                was loaded in both designs at the same edge.
-11  the centre return register's load enable   Every row, out-of-bounds rows included, starts with
-    stuck at 1                                 a bank return that reloads all lanes in both designs.
-                                               The extra loads happen only after the register's
-                                               last use in a row.
 17  the reset term of the ``wbrow_data``       ``wbrow_data`` then keeps its old value during a core
     clock-gate enable stuck at 0               reset instead of loading stale staging data. It
                                                differs only while ``wbrow_valid`` is 0, where the
                                                specification leaves it undefined.
-95  a bank's write-stage control clock-gate    The row and region registers of the write stage then
+96  a bank's write-stage control clock-gate    The row and region registers of the write stage then
     enable stuck at 1                          load every cycle. Every reader is masked by the write
                                                bits, which imply a load in both designs.
 === ========================================== =====================================================

@@ -29,16 +29,15 @@ module arf_skid_buffer (
   output logic [7:0]   head_mask,
   output logic [511:0] head_addend,
   input  logic         head_grant,
-  output logic         head_drop,
+  output logic         oob_event,
 
   // Occupancy
   output logic         pop,
   output logic [1:0]   held
 );
 
-  localparam int WIDTH = 4 + 1 + 7 + 1 + 8 + 512;
+  localparam int WIDTH = 4 + 9 + 1 + 8 + 512;
 
-  logic             in_bounds;
   logic [3:0]       in_bank;
   logic [WIDTH-1:0] in_entry;
   logic [WIDTH-1:0] entry0;
@@ -53,26 +52,17 @@ module arf_skid_buffer (
   logic             valid1_next;
   logic             entry0_clk;
   logic             entry1_clk;
-  logic             head_oob;
   logic [3:0]       head_bank;
+  logic [8:0]       head_index;
+  logic [7:0]       stored_mask;
+  logic             head_in_bounds;
 
   // --------------------------------------------------------------------------
   // Acceptance
   // --------------------------------------------------------------------------
 
-  // Bounds are checked once, at the accepting edge
-  arf_bounds_check u_bounds (
-    .index      (in_index),
-    .region     (in_mode),
-    .wide_lower (wide_lower),
-    .wide_upper (wide_upper),
-    .int_lower  (int_lower),
-    .int_upper  (int_upper),
-    .in_bounds  (in_bounds)
-  );
-
-  assign in_bank  = in_bounds ? (4'b0001 << in_index[1:0]) : 4'b0000;
-  assign in_entry = {in_bank, !in_bounds, in_index[8:2], in_mode, in_mask, in_addend};
+  assign in_bank  = 4'b0001 << in_index[1:0];
+  assign in_entry = {in_bank, in_index, in_mode, in_mask, in_addend};
 
   assign in_ready = ready_q & run;
   assign push     = in_valid & in_ready;
@@ -84,8 +74,7 @@ module arf_skid_buffer (
   // Entry 0 is always the head. A push never meets a full buffer, because
   // ready is low whenever entry 1 holds a request.
   assign head_request = valid0 ? head_bank : 4'b0000;
-  assign head_drop    = valid0 & head_oob;
-  assign pop          = head_grant | head_drop;
+  assign pop          = head_grant;
 
   assign load0 = (push & (!valid0 | pop)) | (pop & valid1);
   assign load1 = push & valid0 & !pop;
@@ -135,6 +124,28 @@ module arf_skid_buffer (
     entry1 <= in_entry;
   end
 
-  assign {head_bank, head_oob, head_row, head_mode, head_mask, head_addend} = entry0;
+  assign {head_bank, head_index, head_mode, stored_mask, head_addend} = entry0;
+  assign head_row = head_index[8:2];
+
+  // --------------------------------------------------------------------------
+  // Head bounds check
+  // --------------------------------------------------------------------------
+
+  // The head is checked against the bounds in force while it waits. An
+  // out-of-bounds request still takes its bank, as an add with no lane set,
+  // so the compare drives only the mask and stays off the grant and the
+  // addend select.
+  arf_bounds_check u_bounds (
+    .index      (head_index),
+    .region     (head_mode),
+    .wide_lower (wide_lower),
+    .wide_upper (wide_upper),
+    .int_lower  (int_lower),
+    .int_upper  (int_upper),
+    .in_bounds  (head_in_bounds)
+  );
+
+  assign head_mask = stored_mask & {8{head_in_bounds}};
+  assign oob_event = head_grant & !head_in_bounds;
 
 endmodule

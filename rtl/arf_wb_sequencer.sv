@@ -58,7 +58,6 @@ module arf_wb_sequencer #(
   logic [8:0] current_stride;
   logic [6:0] current_left;
   logic       current_mode;
-  logic       current_in_bounds;
   logic [1:0] current_hold0;
   logic [1:0] current_hold1;
 
@@ -93,9 +92,7 @@ module arf_wb_sequencer #(
   logic       slot_mode_next;
   logic [8:0] index_next;
   logic       mode_next;
-  logic       port_in_bounds;
-  logic       slot_in_bounds;
-  logic       in_bounds_next;
+  logic       current_in_bounds;
   logic [1:0] current_hold0_next;
   logic [1:0] current_hold1_next;
   logic [1:0] waiting_hold0_next;
@@ -115,7 +112,7 @@ module arf_wb_sequencer #(
   // the bank pins.
   assign read_fire = read_allowed & !walk_active & !yield;
 
-  assign current_bank = current_in_bounds ? (4'b0001 << current_index[1:0]) : 4'b0000;
+  assign current_bank = 4'b0001 << current_index[1:0];
   assign read_bank    = read_fire ? current_bank : 4'b0000;
   assign read_row     = current_index[8:2];
   assign read_mode    = current_mode;
@@ -264,38 +261,19 @@ module arf_wb_sequencer #(
   assign index_next = take_port ? req_base : slot_index_next;
   assign mode_next  = take_port ? req_mode : slot_mode_next;
 
-  // The bounds are checked again every cycle, so a row waiting for room
-  // uses the bounds in force when it is read. The port base has its own
-  // check to keep the compare off the late accept decision.
-  arf_bounds_check u_port_bounds (
-    .index      (req_base),
-    .region     (req_mode),
+  // Each row is checked in the cycle it is read, from the registered index,
+  // so a row waiting for room uses the bounds in force when it is read. An
+  // out-of-bounds row is still read from its bank and returned as zeros,
+  // which keeps the compare off the bank request.
+  arf_bounds_check u_bounds (
+    .index      (current_index),
+    .region     (current_mode),
     .wide_lower (wide_lower),
     .wide_upper (wide_upper),
     .int_lower  (int_lower),
     .int_upper  (int_upper),
-    .in_bounds  (port_in_bounds)
+    .in_bounds  (current_in_bounds)
   );
-
-  arf_bounds_check u_slot_bounds (
-    .index      (slot_index_next),
-    .region     (slot_mode_next),
-    .wide_lower (wide_lower),
-    .wide_upper (wide_upper),
-    .int_lower  (int_lower),
-    .int_upper  (int_upper),
-    .in_bounds  (slot_in_bounds)
-  );
-
-  assign in_bounds_next = take_port ? port_in_bounds : slot_in_bounds;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      current_in_bounds <= 1'b0;
-    end else begin
-      current_in_bounds <= in_bounds_next;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Slot data

@@ -86,7 +86,7 @@ module geoduck_arf #(
   logic [1:0][7:0]             head_mask;
   logic [1:0][511:0]           head_addend;
   logic [1:0]                  head_grant;
-  logic [1:0]                  head_drop;
+  logic [1:0]                  port_oob_event;
   logic [1:0]                  port_pop;
   logic [1:0][1:0]             port_held;
 
@@ -200,7 +200,7 @@ module geoduck_arf #(
     .head_mask    (head_mask[0]),
     .head_addend  (head_addend[0]),
     .head_grant   (head_grant[0]),
-    .head_drop    (head_drop[0]),
+    .oob_event    (port_oob_event[0]),
     .pop          (port_pop[0]),
     .held         (port_held[0])
   );
@@ -226,13 +226,12 @@ module geoduck_arf #(
     .head_mask    (head_mask[1]),
     .head_addend  (head_addend[1]),
     .head_grant   (head_grant[1]),
-    .head_drop    (head_drop[1]),
+    .oob_event    (port_oob_event[1]),
     .pop          (port_pop[1]),
     .held         (port_held[1])
   );
 
-  // Out-of-bounds requests leave the buffer without a bank operation
-  assign acc_oob_event = |head_drop;
+  assign acc_oob_event = |port_oob_event;
 
   // ==========================================================================
   // Clear walk and writeback sequencer

@@ -12,7 +12,7 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.placed.png" width="420" alt="Top level, placed">
 
-The top level after placement (run P4): the four banks as hardened blocks in
+The top level after placement (run P5): the four banks as hardened blocks in
 the corners, the band across the middle, the two staging buffers at its east
 end.
 
@@ -27,15 +27,15 @@ run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, bank, placed | within about 5% of 1.000 ns | +162.7 ps, TNS 0 | P2 |
-| Setup at SS, top, placed | within about 5% of 1.000 ns | +2.9 ps, TNS 0 | P4 |
+| Setup at SS, top, placed | within about 5% of 1.000 ns | +42.8 ps, TNS 0 | P5 |
 | Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
 | Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench `+test=workload` |
 | Writeback rows per 1,000 cycles | at least 500 | 500 | bench `+test=workload` |
 | Writeback latency to the staging write | at most 8 cycles | 8 by construction (specification, section 5.2); the own script is open | |
-| SLVT share of cells | at most 32% | bank 25.4%, top 11.7% (placed, taps counted) | P2, P4 |
+| SLVT share of cells | at most 32% | bank 25.4%, top 7.8% (placed, taps counted) | P2, P5 |
 | Bank utilization | 52% final | 47.2% placed, before the clock tree | P2 |
-| Plain channel between banks | at most 12 um | 11.99 um | P4 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Plain channel between banks | at most 12 um | 11.99 um | P5 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | Hold at FF, IR drop, DRC, LVS, idle power | see the requirements | not run | |
 
 Memory figures rest on typical-only views and are estimates.
@@ -47,7 +47,7 @@ Open:
 - Flat timing across both levels, the scan shift simulation, the four-state
   reset simulation, the latency, idle-power, SLVT and channel scripts.
 - Coverage passes its bar on the RTL but is not yet part of CI.
-- Four mutants survive that change no output the interface specification
+- Three mutants survive that change no output the interface specification
   defines (listed in `doc/verification.rst`).
 
 ## Use
