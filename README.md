@@ -21,8 +21,9 @@ end.
 The design is **not signed off**. Both levels are synthesized with scan flops
 and clock gates and placed on the planned floorplan. Clock trees, routing,
 GDS and the full `signoff run` have not been run yet. The figures below come
-from commit `FIGURES_COMMIT` and the runs named; `runs/README.rst` lists every
-run.
+from commit `0c66b8b` and the runs named in the run record under `runs/`,
+which lists every run. The bank's RTL and flow have not changed since its run
+P2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +49,7 @@ Open:
   reset simulation, the latency, idle-power, SLVT and channel scripts.
 - Coverage passes its bar on the RTL but is not yet part of CI.
 - Three mutants survive that change no output the interface specification
-  defines (listed in `doc/verification.rst`).
+  defines (Geoduck-ARF Verification Notes, section 2).
 
 ## Use
 
