@@ -52,16 +52,36 @@ Figure                              Value   Bound
 The row figure is the smallest count over nine 1,000-cycle windows at
 different phases.
 
-2 Mutants and Coverage
+2 Bank Testbench
+================
+
+A second testbench, ``arf_bank_tb``, drives one bank partition directly from
+the Geoduck-ARF Interface Specification, section 9. It keeps its own array
+model of both regions, checks ``ret_valid`` and ``ret_data`` in every cycle,
+and resets the bank 40 times with operations presented around each reset, to
+check which are completed and which are dropped. It runs as an extra bench of
+the bank's sign-off configuration (``+test=random +seed=1``,
+``+test=random +seed=2``, ``+test=reset +seed=3``), and counts toward the
+bank's coverage and mutants. At a release only the design's own bench counts,
+which for the bank is the top-level testbench.
+
+3 Mutants and Coverage
 ======================
 
 The sign-off mutation check catches 28 of 30 mutants drawn over all modules
 and 19 of 20 in control logic, against bars of 26 and 14. The coverage check
 passes on the RTL with all runs together. Coverage is not yet part of CI.
 
-Three mutants survive. None of them changes an output in a way that the
-interface specification defines, so no test at the ports can catch them. They
-are listed in the following table with the reason.
+The bank's own draw catches 29 of 30 and 16 of 20 with both testbenches
+(bars 26 and 14), and 13 of 20 in control logic with the top-level testbench
+alone, which would miss the bar at a release. Its four survivors are
+clock-gate enable terms of the bank's port, read-stage and write-stage
+registers, whose extra or missing loads are used only behind a registered
+valid or write bit that opens the gate in both designs.
+
+Three mutants of the top-level draw survive. None of them changes an output
+in a way that the interface specification defines, so no test at the ports
+can catch them. They are listed in the following table with the reason.
 
 === ========================================== =====================================================
 #   Mutant                                     Why no port-level test can see it
@@ -79,7 +99,7 @@ are listed in the following table with the reason.
                                                bits, which imply a load in both designs.
 === ========================================== =====================================================
 
-3 Not Run
+4 Not Run
 =========
 
 Gate-level simulation of the netlists, the scan shift simulation, the

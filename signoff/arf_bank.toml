@@ -90,3 +90,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops become scan flip-flops after synthesis, and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Bank testbench
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "arf_bank_tb"
+files    = ["rtl/arf_bank.sv", "rtl/arf_bank_ctrl.sv", "rtl/arf_bank_lane.sv", "rtl/arf_bank_adder.sv",
+            "rtl/arf_regfile_wide.sv", "rtl/arf_regfile_int.sv", "rtl/arf_clock_gate.sv",
+            "models/fakeregfile_128x64.sv", "models/fakeregfile_32x46.sv", "tb/arf_bank_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=reset +seed=3"]
