@@ -21,7 +21,7 @@ end.
 The design is **not signed off**. Both levels are synthesized with scan flops
 and clock gates and placed on the planned floorplan. Clock trees, routing,
 GDS and the full `signoff run` have not been run yet. The figures below come
-from commit `0c66b8b` and the runs named in the run record under `runs/`,
+from commit `0c66b8b` (mutants from `506b089`) and the runs named in the run record under `runs/`,
 which lists every run. The bank's RTL and flow have not changed since its run
 P2.
 
@@ -36,7 +36,8 @@ P2.
 | SLVT share of cells | at most 32% | bank 25.4%, top 7.8% (placed, taps counted) | P2, P5 |
 | Bank utilization | 52% final | 47.2% placed, before the clock tree | P2 |
 | Plain channel between banks | at most 12 um | 11.99 um | P5 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (13 of 20 by the top-level bench alone) | `signoff --only mutants` |
 | Hold at FF, IR drop, DRC, LVS, idle power | see the requirements | not run | |
 
 Memory figures rest on typical-only views and are estimates.
@@ -48,6 +49,10 @@ Open:
 - Flat timing across both levels, the scan shift simulation, the four-state
   reset simulation, the latency, idle-power, SLVT and channel scripts.
 - Coverage passes its bar on the RTL but is not yet part of CI.
+- The bank's control mutants reach their bar only with the bank-level
+  testbench, which does not count at a release.
+- The clock and ECO files of each level; the stock clock tree step fails on
+  the bank (run T1).
 - Three mutants survive that change no output the interface specification
   defines (Geoduck-ARF Verification Notes, section 2).
 
@@ -58,7 +63,7 @@ OpenROAD and OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), and
 the sign-off command `signoff`, which is the project's sign-off. The platform
 is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls, about 20 minutes):
+Test command (what `.ci/run` calls; 11 minutes from a clean clone at 8 threads):
 
     make ci
 
