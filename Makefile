@@ -154,6 +154,7 @@ $(call STAMP,geoduck_arf)/floorplan.done: | $(call STAMP,arf_bank)/views.done
 # placement with the tools' own reports, the early checks of both levels,
 # and the two checks of the flow seen failing on their bad inputs
 ci: ci-bench ci-flow ci-early ci-flow-bad check-floorplan-bad
+	@echo "ci: 5 passed, 0 failed"
 
 ci-bench:
 	signoff run signoff/arf_bank.toml --only lock,design,bench,mutants --out build/signoff_ci/arf_bank
@@ -227,3 +228,19 @@ clean-top:
 	rm -rf build/geoduck_arf
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Writeback latency
+# ----------------------------------------------------------------------------
+
+.PHONY: check-latency check-latency-bad
+
+check-latency:
+	scripts/check_latency.sh
+
+# A limit of 7 cycles is one below the design's latency, so the check must fail
+check-latency-bad:
+	@mkdir -p build/latency
+	! scripts/check_latency.sh +limit=7 > build/latency/bad.log 2>&1
+	grep -F "LATENCY FAIL" build/latency/bad.log
+	@echo "check_latency failed on a limit of 7 cycles, as expected"

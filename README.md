@@ -63,7 +63,7 @@ OpenROAD and OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), and
 the sign-off command `signoff`, which is the project's sign-off. The platform
 is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 11 minutes from a clean clone at 8 threads):
+Test command (what `.ci/run` calls; 10 to 11 minutes from a clean clone at 8 threads):
 
     make ci
 
