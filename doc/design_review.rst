@@ -17,11 +17,10 @@ from a second review of the specification.
 2 Findings
 ==========
 
-Section numbers refer to the Geoduck-ARF Specification. Rows R2, R4 to R8,
-R10, S1 to S3, the cell count and bench figure of R3 and the reset-value
-readback of R11 are covered by runs that exist now. R1, the latency script of
-R3, R9 and the four-state reset simulation of R11 wait for the first full pass
-of the flow. The findings are listed in the following table.
+Section numbers refer to the Geoduck-ARF Specification. Rows R1 to R8, R10,
+S1 to S3 and the reset-value readback of R11 are covered by runs that exist
+now. R9 and the four-state reset simulation of R11 wait for the first full
+pass of the flow. The findings are listed in the following table.
 
 ==== ========================================== ======== ========================================== ==================================
 Row  Failing case                               Severity Fix                                        Covered by

@@ -99,9 +99,22 @@ can catch them. They are listed in the following table with the reason.
                                                bits, which imply a load in both designs.
 === ========================================== =====================================================
 
-4 Not Run
+4 Writeback Latency
+===================
+
+``make check-latency`` simulates the top alone, sends one writeback request
+at a time with no other traffic and counts the edges from the request
+handshake to the first write into a staging buffer. It covers each bank as
+the first index, counts 1 and 64, and both modes, and every case measured 8
+against the limit of 8, with rows of a 64-row request written exactly 2
+cycles apart. ``make check-latency-bad`` runs it with a limit of 7 and passes
+only if it fails. Integer requests of 64 rows at stride 4 run past index 127,
+so half of those rows are out of bounds and written as zeros, which leaves
+the first row and its latency unchanged.
+
+5 Not Run
 =========
 
 Gate-level simulation of the netlists, the scan shift simulation, the
-four-state reset simulation, the writeback latency script at the staging
-write and the idle-power measurement wait for the first full pass.
+four-state reset simulation and the idle-power measurement wait for the first
+full pass.

@@ -32,7 +32,7 @@ P2.
 | Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
 | Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench `+test=workload` |
 | Writeback rows per 1,000 cycles | at least 500 | 500 | bench `+test=workload` |
-| Writeback latency to the staging write | at most 8 cycles | 8 by construction (specification, section 5.2); the own script is open | |
+| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` |
 | SLVT share of cells | at most 32% | bank 25.4%, top 7.8% (placed, taps counted) | P2, P5 |
 | Bank utilization | 52% final | 47.2% placed, before the clock tree | P2 |
 | Plain channel between banks | at most 12 um | 11.99 um | P5 |
@@ -47,7 +47,7 @@ Open:
 - Clock tree, routing, extraction, GDS and the hand-off views (LEF, Liberty,
   netlist, SPEF, SDC) of both levels; the full `signoff run` of both levels.
 - Flat timing across both levels, the scan shift simulation, the four-state
-  reset simulation, the latency, idle-power, SLVT and channel scripts.
+  reset simulation, the idle-power, SLVT and channel scripts.
 - Coverage passes its bar on the RTL but is not yet part of CI.
 - The bank's control mutants reach their bar only with the bank-level
   testbench, which does not count at a release.
@@ -75,6 +75,7 @@ Other targets:
 | `make images` | the layout pictures of both placed levels |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | the placed designs against the floorplan and scan targets |
+| `make check-latency` | the writeback latency at the staging write, by an own simulation |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 result and may be a link to a cache folder.
