@@ -244,3 +244,22 @@ check-latency-bad:
 	! scripts/check_latency.sh +limit=7 > build/latency/bad.log 2>&1
 	grep -F "LATENCY FAIL" build/latency/bad.log
 	@echo "check_latency failed on a limit of 7 cycles, as expected"
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: check-xprop check-xprop-bad
+
+check-xprop:
+	scripts/check_reset_xprop.sh
+
+# The patch removes one reset, and the check must name the output it leaves unknown
+check-xprop-bad:
+	rm -rf build/xprop/bad
+	mkdir -p build/xprop/bad
+	cp -r rtl build/xprop/bad/rtl
+	patch -p1 -d build/xprop/bad < tests/cases/xprop_bad/skid_valid1_reset.patch > /dev/null
+	! XPROP_RTL=build/xprop/bad/rtl XPROP_BUILD=build/xprop/bad scripts/check_reset_xprop.sh > build/xprop/bad.log 2>&1
+	grep -E '^XPROP FAIL acc0_ready ' build/xprop/bad.log
+	@echo "check_reset_xprop failed on the patched RTL, as expected"

@@ -18,9 +18,8 @@ from a second review of the specification.
 ==========
 
 Section numbers refer to the Geoduck-ARF Specification. Rows R1 to R8, R10,
-S1 to S3 and the reset-value readback of R11 are covered by runs that exist
-now. R9 and the four-state reset simulation of R11 wait for the first full
-pass of the flow. The findings are listed in the following table.
+R11 and S1 to S3 are covered by runs that exist now, R11's four-state reset
+simulation on the RTL only. R9 waits for the first full pass of the flow. The findings are listed in the following table.
 
 ==== ========================================== ======== ========================================== ==================================
 Row  Failing case                               Severity Fix                                        Covered by

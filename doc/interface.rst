@@ -378,6 +378,12 @@ on ``clk`` are not affected.
 When both resets overlap, each domain behaves as in 7.2 and 7.3. They may be
 released in either order.
 
+At power-up no register holds a known value, so the APB block's request to
+the core may start at 1. Both resets must therefore be asserted at power-up,
+and ``rst_n`` must stay low until ``presetn`` has been low for at least 6
+``pclk`` cycles. The APB block has then cleared its request before the core
+leaves reset, and no access is performed that no master made.
+
 8 Test Ports
 ============
 

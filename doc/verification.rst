@@ -112,7 +112,28 @@ only if it fails. Integer requests of 64 rows at stride 4 run past index 127,
 so half of those rows are out of bounds and written as zeros, which leaves
 the first row and its latency unchanged.
 
-5 Not Run
+5 Four-State Reset Simulation
+=============================
+
+``make check-xprop`` starts the top in Icarus with every register unknown,
+applies both resets and checks that no ready, valid, last, ``pready``,
+``pslverr`` or scan output is unknown from the end of each reset's minimum
+length, that every APB register reads its reset value, and that one
+accumulate and one row come out known. ``make check-xprop-bad`` applies a
+patch that removes one skid-buffer reset and passes only if the check fails
+on ``acc0_ready``.
+
+Its first run released ``rst_n`` after 8 cycles, while ``presetn`` was still
+low. The core then left reset while the APB block's request, and so the
+core's copy of the command, was still unknown, and the CONFIG and bounds
+registers loaded unknown data. In silicon a request flop that powers up at 1
+would perform a write that no master made. The Geoduck-ARF Interface
+Specification, section 7.4, now requires ``rst_n`` at power-up to stay low
+until ``presetn`` has been low for 6 ``pclk`` cycles, and the check applies
+that sequence. It passes with it, and fails with a core reset shorter than
+about 40 cycles at power-up.
+
+6 Not Run
 =========
 
 Gate-level simulation of the netlists, the scan shift simulation, the

@@ -752,10 +752,11 @@ module geoduck_arf_tb;
     // Resets
     // ==========================================================================
 
+    // At power-up rst_n stays low until presetn has been low for 6 pclk cycles
     task power_on_reset();
       rst_n   = 1'b0;
       presetn = 1'b0;
-      repeat (5) @(negedge pclk);
+      repeat (7) @(negedge pclk);
       presetn = 1'b1;
       repeat (3) @(negedge clk);
       rst_n = 1'b1;

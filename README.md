@@ -46,8 +46,9 @@ Open:
 
 - Clock tree, routing, extraction, GDS and the hand-off views (LEF, Liberty,
   netlist, SPEF, SDC) of both levels; the full `signoff run` of both levels.
-- Flat timing across both levels, the scan shift simulation, the four-state
-  reset simulation, the idle-power, SLVT and channel scripts.
+- Flat timing across both levels, the scan shift simulation, the idle-power,
+  SLVT and channel scripts on the final layout; the four-state reset
+  simulation on the netlists (it runs on the RTL now).
 - Coverage passes its bar on the RTL but is not yet part of CI.
 - The bank's control mutants reach their bar only with the bank-level
   testbench, which does not count at a release.
@@ -76,6 +77,7 @@ Other targets:
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | the placed designs against the floorplan and scan targets |
 | `make check-latency` | the writeback latency at the staging write, by an own simulation |
+| `make check-xprop` | the four-state reset simulation of the RTL in Icarus |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 result and may be a link to a cache folder.
