@@ -21,8 +21,9 @@ end.
 The design is **not signed off**. Both levels are synthesized with scan flops
 and clock gates and placed on the planned floorplan. Clock trees, routing,
 GDS and the full `signoff run` have not been run yet. The figures below come
-from commit `0c66b8b` (mutants from `506b089`) and the runs named in the run record under `runs/`,
-which lists every run. The bank's RTL and flow have not changed since its run
+from commit `0c66b8b` (mutants from `506b089`, the latency check from
+`d360ea9`) and the runs named in the run record under `runs/`, which lists
+every run. The bank's RTL and flow have not changed since its run
 P2.
 
 | Target | Limit | Measured | Run |
@@ -55,7 +56,7 @@ Open:
 - The clock and ECO files of each level; the stock clock tree step fails on
   the bank (run T1).
 - Three mutants survive that change no output the interface specification
-  defines (Geoduck-ARF Verification Notes, section 2).
+  defines (Geoduck-ARF Verification Notes, section 3).
 
 ## Use
 
