@@ -27,8 +27,8 @@ TIMED   = env time -f %e -o
 
 all: top
 
-bank: $(call STAMP,arf_bank)/report.done $(call STAMP,arf_bank)/views.done
-top:  $(call STAMP,geoduck_arf)/report.done
+bank: $(call STAMP,arf_bank)/views.done
+top:  $(call STAMP,geoduck_arf)/finish.done
 
 # ----------------------------------------------------------------------------
 # Inputs by stage
@@ -45,6 +45,7 @@ TOP_SDC  = $(wildcard constraints/geoduck_arf.*.sdc)
 FLOORPLAN_LIB = flow/lib/scan_insert.tcl flow/lib/floorplan.tcl flow/lib/tapcell.tcl
 PLACE_LIB     = flow/lib/scan_stitch.tcl flow/lib/repair_place.tcl
 REPORT_LIB    = flow/lib/report_place.tcl
+CLOCK_LIB     = flow/lib/clock_prepare.tcl flow/lib/clock_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -82,6 +83,30 @@ $(call STAMP,$(1))/place.done: $(call STAMP,$(1))/place.key $(call STAMP,$(1))/f
 	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-place
 	@touch $$@
 
+$(call STAMP,$(1))/cts.key: $(call STAMP,$(1))/place.key FORCE
+	@$(KEY) $$@ Clock flow/$(1)/config.mk $$< $(CLOCK_LIB) $$(wildcard flow/$(1)/clock.tcl) $(3)
+
+$(call STAMP,$(1))/cts.done: $(call STAMP,$(1))/cts.key $(call STAMP,$(1))/place.done
+	@echo "== $(1): clock tree"
+	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-cts
+	@touch $$@
+
+$(call STAMP,$(1))/route.key: $(call STAMP,$(1))/cts.key FORCE
+	@$(KEY) $$@ Routing flow/$(1)/config.mk $$< $$(wildcard flow/$(1)/route.tcl)
+
+$(call STAMP,$(1))/route.done: $(call STAMP,$(1))/route.key $(call STAMP,$(1))/cts.done
+	@echo "== $(1): routing"
+	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-route
+	@touch $$@
+
+$(call STAMP,$(1))/finish.key: $(call STAMP,$(1))/route.key FORCE
+	@$(KEY) $$@ Finish flow/$(1)/config.mk $$< $$(wildcard flow/$(1)/finish.tcl)
+
+$(call STAMP,$(1))/finish.done: $(call STAMP,$(1))/finish.key $(call STAMP,$(1))/route.done
+	@echo "== $(1): fill, final report and GDS"
+	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-finish do-gds
+	@touch $$@
+
 $(call STAMP,$(1))/report.key: $(call STAMP,$(1))/place.key FORCE
 	@$(KEY) $$@ Reports flow/$(1)/config.mk $$< $(REPORT_LIB) $(3)
 
@@ -111,19 +136,20 @@ endef
 
 $(eval $(call level_rules,arf_bank,$(BANK_RTL),$(BANK_SDC),))
 
-# Abstract and timing views of the placed bank, one corner a session
+# Abstract and timing views of the routed bank, one corner a session
 BANK_VIEWS = build/arf_bank/views
 
-$(call STAMP,arf_bank)/views.key: $(call STAMP,arf_bank)/place.key FORCE
+$(call STAMP,arf_bank)/views.key: $(call STAMP,arf_bank)/finish.key FORCE
 	@$(KEY) $@ Views flow/arf_bank/config.mk $< flow/lib/views.tcl $(BANK_SDC)
 
 define view_rule
-$(call STAMP,arf_bank)/views.$(1).done: $(call STAMP,arf_bank)/views.key $(call STAMP,arf_bank)/place.done $(2)
+$(call STAMP,arf_bank)/views.$(1).done: $(call STAMP,arf_bank)/views.key $(call STAMP,arf_bank)/finish.done $(2)
 	@echo "== arf_bank: $(1) timing view"
 	@mkdir -p $(BANK_VIEWS)
 	$(TIMED) $$@.seconds $(call ORFS,arf_bank) run RUN_SCRIPT=flow/lib/views.tcl \
 	  RUN_LOG_NAME_STEM=3_views_$(1) VIEW_CORNER=$(1) VIEW_DIR=$(BANK_VIEWS) \
-	  VIEW_ODB=$(call RESULTS,arf_bank)/3_place.odb VIEW_SDC=constraints/arf_bank.flow.sdc \
+	  VIEW_ODB=$(call RESULTS,arf_bank)/6_final.odb VIEW_SPEF=$(call RESULTS,arf_bank)/6_final.spef \
+	  VIEW_SDC=constraints/arf_bank.flow.sdc \
 	  > $(BANK_VIEWS)/$(1).log 2>&1
 	@touch $$@
 endef
@@ -157,8 +183,8 @@ ci: ci-bench ci-flow ci-early ci-flow-bad check-floorplan-bad
 	@echo "ci: 5 passed, 0 failed"
 
 ci-bench:
-	signoff run signoff/arf_bank.toml --only lock,design,bench,mutants --out build/signoff_ci/arf_bank
-	signoff run signoff/geoduck_arf.toml --only lock,design,bench,mutants --out build/signoff_ci/geoduck_arf
+	signoff run signoff/arf_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/arf_bank
+	signoff run signoff/geoduck_arf.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/geoduck_arf
 
 # The top is not placed in CI, so its early run reads its netlist
 ci-early: $(call STAMP,arf_bank)/place.done $(call STAMP,geoduck_arf)/synth.done
@@ -263,3 +289,276 @@ check-xprop-bad:
 	! XPROP_RTL=build/xprop/bad/rtl XPROP_BUILD=build/xprop/bad scripts/check_reset_xprop.sh > build/xprop/bad.log 2>&1
 	grep -E '^XPROP FAIL acc0_ready ' build/xprop/bad.log
 	@echo "check_reset_xprop failed on the patched RTL, as expected"
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock slew on the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-timing flat-timing-bad check-clock-slew check-clock-slew-bad
+
+FLAT_DIR    = build/flat_timing
+STA_SESSION = sta -no_init -no_splash -threads 2 -exit
+
+# A setting of a level's flow, as ORFS expands it
+orfs_value = $(shell $(call ORFS,$(1)) $(addprefix print-,$(2)) | sed -n 's/^[A-Z_]*: //p')
+
+NLDM_slow    = WC_NLDM_LIB_FILES
+NLDM_typical = TC_NLDM_LIB_FILES
+NLDM_fast    = BC_NLDM_LIB_FILES
+
+# The final netlist and SPEF of a level. Where the flow wrote no SPEF, one is
+# extracted here from the final database.
+define final_views
+FINAL_NETLIST_$(1) ?= $(call RESULTS,$(1))/6_final.v
+FINAL_SPEF_$(1)    ?= $$(or $$(wildcard $(call RESULTS,$(1))/6_final.spef),$(FLAT_DIR)/spef/$(1).spef)
+
+$(FLAT_DIR)/spef/$(1).spef: $(call RESULTS,$(1))/6_final.odb
+	@mkdir -p $$(@D)
+	EXTRACT_ODB=$$< EXTRACT_SPEF=$$@ RCX_RULES=$$(call orfs_value,$(1),RCX_RULES) \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/extract_spef.tcl > $(FLAT_DIR)/spef/$(1).log 2>&1
+endef
+
+$(eval $(call final_views,arf_bank))
+$(eval $(call final_views,geoduck_arf))
+
+# $(1) switch that skips parasitics, $(2) levels
+extracted_spef = $(if $(filter 1,$(1)),,$(filter $(FLAT_DIR)/spef/%,$(foreach level,$(2),$(FINAL_SPEF_$(level)))))
+
+# Each session's status file holds the exit code of its script. $(1) prefix
+# of the result lines, $(2) status files.
+define session_verdict
+	@failed=0; \
+	for status in $(2); do \
+	  log=$$(dirname $$status)/session.log; \
+	  grep -h '^$(1) \(FAIL\|ERROR\)' $$log || true; \
+	  if ! grep -q '^$(1) \(PASS\|FAIL\|ERROR\|RESULT\)' $$log; then \
+	    echo "$(1) ERROR: the session ended without a result, see $$log"; \
+	    failed=$$((failed + 1)); \
+	  elif [ "$$(cat $$status)" != 0 ]; then \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$(1): $$failed of $(words $(2)) sessions failed"; \
+	[ $$failed = 0 ]
+endef
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+FLAT_SESSIONS ?= func.slow func.fast shift.slow shift.fast
+FLAT_SDC_DIR  ?= constraints
+FLAT_REPORT   ?= $(FLAT_DIR)/report
+
+# One session a mode and corner: $(1) mode, $(2) corner
+define flat_session
+$(FLAT_REPORT)/$(1).$(2)/status: $$(call extracted_spef,$(FLAT_TIMING_NO_SPEF),arf_bank geoduck_arf) FORCE
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "== flat timing, $(1), $(2)"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$$(@D) FLAT_SDC=$(FLAT_SDC_DIR)/geoduck_arf.$(1).sdc \
+	  FLAT_TOP_NETLIST=$$(FINAL_NETLIST_geoduck_arf) FLAT_BANK_NETLIST=$$(FINAL_NETLIST_arf_bank) \
+	  FLAT_TOP_SPEF=$$(FINAL_SPEF_geoduck_arf) FLAT_BANK_SPEF=$$(FINAL_SPEF_arf_bank) \
+	  FLAT_LIB_FILES="$$(call orfs_value,geoduck_arf,$(NLDM_$(2)) MACRO_LIBS)" \
+	  $(TIMED) $$(@D)/seconds $(STA_SESSION) scripts/flat_timing.tcl > $$(@D)/session.log 2>&1 \
+	  && echo 0 > $$@ || echo $$$$? > $$@
+endef
+
+FLAT_STATUS = $(foreach session,$(FLAT_SESSIONS),$(FLAT_REPORT)/$(session)/status)
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(basename $(session)),$(subst .,,$(suffix $(session))))))
+
+flat-timing: $(FLAT_STATUS)
+	@{ printf '%-6s %-6s %-6s %-12s %9s %11s %9s\n' mode corner check scope wns_ps tns_ps endpoints; \
+	   for status in $^; do cat $$(dirname $$status)/summary.txt 2>/dev/null || true; done; } > $(FLAT_REPORT)/summary.txt
+	@cat $(FLAT_REPORT)/summary.txt
+	$(call session_verdict,FLAT,$^)
+
+# A setup and hold uncertainty of 400 ps must fail every check. A bank SPEF
+# that keeps only its first net must stop the run before any timing.
+flat-timing-bad: $(call extracted_spef,,arf_bank geoduck_arf)
+	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad
+	! $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=func.slow FLAT_SDC_DIR=tests/cases/flat_timing_bad \
+	  FLAT_REPORT=$(FLAT_DIR)/bad/uncertainty > $(FLAT_DIR)/bad/uncertainty.log 2>&1
+	awk '/^\*D_NET/ { nets++ } nets < 2' $(FINAL_SPEF_arf_bank) > $(FLAT_DIR)/bad/arf_bank.spef
+	! $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=func.slow FINAL_SPEF_arf_bank=$(FLAT_DIR)/bad/arf_bank.spef \
+	  FLAT_REPORT=$(FLAT_DIR)/bad/parasitics > $(FLAT_DIR)/bad/parasitics.log 2>&1
+	while read -r line; do grep -qF "$$line" $(FLAT_DIR)/bad/*.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/flat_timing_bad/expected.txt
+	@echo "flat_timing failed on the tightened uncertainty and on the bank SPEF of one net, as expected"
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+SLEW_LEVELS   ?= arf_bank geoduck_arf
+SLEW_SESSIONS ?= func.slow func.typical func.fast shift.slow shift.typical shift.fast
+SLEW_SDC_DIR  ?= constraints
+SLEW_REPORT   ?= $(FLAT_DIR)/clock_slew
+
+# The top reads the bank by its timing view of the same corner
+slew_libs = $(call orfs_value,$(1),$(NLDM_$(2)) MACRO_LIBS) $(if $(filter geoduck_arf,$(1)),$(BANK_VIEWS)/arf_bank_$(2).lib)
+
+# One session a level, mode and corner: $(1) level, $(2) mode, $(3) corner
+define slew_session
+$(SLEW_REPORT)/$(1).$(2).$(3)/status: $$(call extracted_spef,$(CLOCK_SLEW_NO_SPEF),$(1)) FORCE
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "== clock slew, $(1), $(2), $(3)"
+	@SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_REPORT_DIR=$$(@D) SLEW_SDC=$(SLEW_SDC_DIR)/$(1).$(2).sdc \
+	  SLEW_NETLIST=$$(FINAL_NETLIST_$(1)) SLEW_SPEF=$$(FINAL_SPEF_$(1)) SLEW_LIB_FILES="$$(call slew_libs,$(1),$(3))" \
+	  $(TIMED) $$(@D)/seconds $(STA_SESSION) scripts/check_clock_slew.tcl > $$(@D)/session.log 2>&1 \
+	  && echo 0 > $$@ || echo $$$$? > $$@
+endef
+
+SLEW_STATUS = $(foreach level,$(SLEW_LEVELS),$(foreach session,$(SLEW_SESSIONS),$(SLEW_REPORT)/$(level).$(session)/status))
+$(foreach level,$(SLEW_LEVELS),$(foreach session,$(SLEW_SESSIONS),\
+  $(eval $(call slew_session,$(level),$(basename $(session)),$(subst .,,$(suffix $(session)))))))
+
+check-clock-slew: $(SLEW_STATUS)
+	@for status in $^; do grep -h '^CLOCK SLEW \(PASS\|FAIL\)' $$(dirname $$status)/session.log || true; done \
+	  > $(SLEW_REPORT)/summary.txt
+	$(call session_verdict,CLOCK SLEW,$^)
+
+# A limit of 10 ps is far below what a clock tree in the kit reaches
+check-clock-slew-bad: $(call extracted_spef,$(CLOCK_SLEW_NO_SPEF),arf_bank)
+	@mkdir -p $(FLAT_DIR)
+	! $(MAKE) --no-print-directory check-clock-slew SLEW_LEVELS=arf_bank SLEW_SESSIONS=func.slow \
+	  SLEW_SDC_DIR=tests/cases/clock_slew_bad SLEW_REPORT=$(FLAT_DIR)/clock_slew_bad > $(FLAT_DIR)/clock_slew_bad.log 2>&1
+	grep -E '^CLOCK SLEW FAIL arf_bank func slow: [0-9]+ pins, [1-9][0-9]* over the limit' $(FLAT_DIR)/clock_slew_bad.log
+	@echo "check_clock_slew failed on a limit of 10 ps, as expected"
+
+# ----------------------------------------------------------------------------
+# Power feed points
+# ----------------------------------------------------------------------------
+
+.PHONY: bump-sources
+
+# Regenerates signoff/geoduck_arf.bumps.toml from the top's power grid
+bump-sources: $(call STAMP,geoduck_arf)/floorplan.done
+	SOURCES_ODB=$(call RESULTS,geoduck_arf)/2_floorplan.odb SOURCES_TOML=signoff/geoduck_arf.bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-bank signoff-top
+
+# Every level to GDS, the sign-off command at both levels and the project's
+# own checks. Each step runs even when one before it failed, and the target
+# fails at the end if any did.
+SIGNOFF_STEPS = signoff-bank signoff-top check-latency check-xprop check-scan flat-timing \
+                check-clock-slew check-idle-power check-vt-share check-utilization
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== signoff step $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-bank: $(call STAMP,arf_bank)/views.done
+	signoff run signoff/arf_bank.toml --out build/signoff/arf_bank
+
+signoff-top: $(call STAMP,geoduck_arf)/finish.done
+	signoff run signoff/geoduck_arf.toml --out build/signoff/geoduck_arf
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: check-scan check-scan-bad
+
+BANK_NETLIST ?= $(call RESULTS,arf_bank)/6_final.v
+TOP_NETLIST  ?= $(call RESULTS,geoduck_arf)/6_final.v
+
+check-scan:
+	BANK_NETLIST=$(BANK_NETLIST) TOP_NETLIST=$(TOP_NETLIST) scripts/check_scan_shift.sh
+
+# One chain of the bank loses a scan input and another a scan enable, and the
+# check must name both
+check-scan-bad:
+	rm -rf build/scan_shift/bad
+	mkdir -p build/scan_shift/bad
+	tclsh scripts/scan_chains.tcl arf_bank build/scan_shift/bad/good $(BANK_NETLIST) > build/scan_shift/bad/good.log
+	tclsh tests/cases/scan_bad/make_bad.tcl build/scan_shift/bad/good/chains.txt $(BANK_NETLIST) build/scan_shift/bad/arf_bank.v
+	! BANK_NETLIST=build/scan_shift/bad/arf_bank.v SCAN_LEVELS=arf_bank SCAN_BUILD=build/scan_shift/bad \
+	  scripts/check_scan_shift.sh > build/scan_shift/bad.log 2>&1
+	while read -r line; do grep -qF "$$line" build/scan_shift/bad.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/scan_bad/expected.txt
+	@echo "check_scan_shift failed on the broken bank chains, as expected"
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+.PHONY: check-idle-power check-idle-power-bad
+
+# The own checks of the final layout read the placed databases instead with
+# CHECK_STAGE=placed, which gives estimates only
+CHECK_STAGE ?= final
+STAGE_ODB    = $(call RESULTS,$(1))/$(if $(filter placed,$(CHECK_STAGE)),3_place,6_final).odb
+POWER_BAD    = build/power_checks/idle_power_bad
+
+check-idle-power:
+	POWER_STAGE=$(CHECK_STAGE) scripts/check_idle_power.sh
+
+# With the lane port and operand gates held open, their registers are clocked
+# at idle, so the idle figure must go over its limit
+check-idle-power-bad:
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)
+	cp -r rtl $(POWER_BAD)/rtl
+	patch -p1 -d $(POWER_BAD) < tests/cases/idle_power_bad/lane_gates_open.patch > /dev/null
+	! POWER_STAGE=$(CHECK_STAGE) POWER_RTL=$(POWER_BAD)/rtl POWER_BUILD=$(POWER_BAD)/run \
+	  scripts/check_idle_power.sh > $(POWER_BAD)/check.log 2>&1
+	grep -E '^FAIL idle_power: idle over full load 0\.[0-9]+, at most 0\.15' $(POWER_BAD)/check.log
+	@echo "check_idle_power failed with the lane clock gates held open, as expected"
+
+# ----------------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------------
+
+.PHONY: check-vt-share check-vt-share-bad
+
+VT_BAD = build/power_checks/vt_share_bad
+
+check-vt-share:
+	CHECK_BANK_ODB=$(call STAGE_ODB,arf_bank) CHECK_TOP_ODB=$(call STAGE_ODB,geoduck_arf) \
+	  openroad -threads 1 -no_init -exit scripts/check_vt_share.tcl
+
+# The bank's LVT cells swapped to SLVT must fail the bank and the whole design
+check-vt-share-bad:
+	rm -rf $(VT_BAD)
+	mkdir -p $(VT_BAD)
+	BAD_IN=$(call STAGE_ODB,arf_bank) BAD_OUT=$(VT_BAD)/arf_bank_bad.odb \
+	  openroad -threads 1 -no_init -exit tests/cases/vt_share_bad/make_bad.tcl > $(VT_BAD)/make_bad.log 2>&1
+	! CHECK_BANK_ODB=$(VT_BAD)/arf_bank_bad.odb CHECK_TOP_ODB=$(call STAGE_ODB,geoduck_arf) \
+	  openroad -threads 1 -no_init -exit scripts/check_vt_share.tcl > $(VT_BAD)/check.log 2>&1
+	while read -r line; do grep -qF "$$line" $(VT_BAD)/check.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/vt_share_bad/expected.txt
+	@echo "check_vt_share failed on the bank swapped to SLVT, as expected"
+
+# ----------------------------------------------------------------------------
+# Utilization and channels
+# ----------------------------------------------------------------------------
+
+.PHONY: check-utilization check-utilization-bad
+
+UTILIZATION_BAD = build/power_checks/utilization_bad
+
+check-utilization:
+	CHECK_BANK_ODB=$(call STAGE_ODB,arf_bank) CHECK_TOP_ODB=$(call STAGE_ODB,geoduck_arf) \
+	  openroad -threads 1 -no_init -exit scripts/check_utilization.tcl
+
+# The east bank column moved out must fail the channel in both bank rows
+check-utilization-bad:
+	rm -rf $(UTILIZATION_BAD)
+	mkdir -p $(UTILIZATION_BAD)
+	BAD_IN=$(call STAGE_ODB,geoduck_arf) BAD_OUT=$(UTILIZATION_BAD)/geoduck_arf_bad.odb \
+	  openroad -threads 1 -no_init -exit tests/cases/utilization_bad/make_bad.tcl > $(UTILIZATION_BAD)/make_bad.log 2>&1
+	! CHECK_BANK_ODB=$(call STAGE_ODB,arf_bank) CHECK_TOP_ODB=$(UTILIZATION_BAD)/geoduck_arf_bad.odb \
+	  openroad -threads 1 -no_init -exit scripts/check_utilization.tcl > $(UTILIZATION_BAD)/check.log 2>&1
+	while read -r line; do grep -qF "$$line" $(UTILIZATION_BAD)/check.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/utilization_bad/expected.txt
+	@echo "check_utilization failed on the east bank column moved out, as expected"

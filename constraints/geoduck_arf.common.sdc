@@ -17,6 +17,14 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late  1.10 -cell_delay $typical_only
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The tree is built to this limit at the slow corner, and the own clock slew
+# check holds every pin of the tree to it at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
+# ----------------------------------------------------------------------------
 # Port drivers
 # ----------------------------------------------------------------------------
 

@@ -2,7 +2,7 @@
 # geoduck_arf.toml : sign-off of the top level
 # ============================================================================
 
-include = "signoff/geoduck_arf.limits.toml"
+include = ["signoff/geoduck_arf.limits.toml", "signoff/geoduck_arf.bumps.toml"]
 design  = "designs/geoduck_arf.json"
 
 [files]

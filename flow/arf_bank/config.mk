@@ -72,6 +72,11 @@ export IO_PLACER_V           = M3 M5
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/repair_place.tcl
+
+# Repair keeps slew and load 20% inside Liberty's limits, since routed
+# wires come out longer than the placement's estimate
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export SCAN_CHAINS           = clk:0 clk:1 clk:2 clk:3
 
 # ----------------------------------------------------------------------------
@@ -80,3 +85,36 @@ export SCAN_CHAINS           = clk:0 clk:1 clk:2 clk:3
 
 # The typical view is only written for the top's typical corner
 export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = flow/lib/clock_prepare.tcl
+export POST_CTS_TCL           = flow/arf_bank/clock.tcl
+export MACRO_CLOCK_PINS       = rclk wclk
+export FLOW_SDC               = constraints/arf_bank.flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                -root_buf BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 12
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR  = 0
+
+# Clock nets stay on M4 and above, whose wires have about half the
+# resistance of those on M2 and M3
+export MIN_CLK_ROUTING_LAYER   = M4
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Filler and decap cells go in after detailed routing. The platform has no
+# metal density rules, so no metal fill is drawn.
+export USE_FILL = 0

@@ -22,7 +22,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_right - 0.5}] 0] -force_to_die_boundary
+# On M3, whose tracks every placement of the bank keeps
+place_pin -pin_name clk -layer M3 -location [list [expr {$die_right - 0.5}] 0] -force_to_die_boundary
 
 set_io_pin_constraint -pin_names $port_names \
   -region bottom:[expr {$die_right - $pin_span_um}]-[expr {$die_right - 1.0}]

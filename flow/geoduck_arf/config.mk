@@ -70,8 +70,47 @@ export IO_PLACER_V           = M5 M7
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/repair_place.tcl
+
+# Repair keeps slew and load 20% inside Liberty's limits, since routed
+# wires come out longer than the placement's estimate
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export SCAN_CHAINS           = clk:0 clk:1 clk:2 pclk:3
 
 # Routability-driven placement spent 25 minutes on the band's buses without
 # settling, so congestion is judged at global route
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = flow/lib/clock_prepare.tcl
+export POST_CTS_TCL           = flow/geoduck_arf/clock.tcl
+export MACRO_CLOCK_PINS       = clk
+export FLOW_SDC               = constraints/geoduck_arf.flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                -root_buf BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 12
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Clock nets stay on M4 and above, whose wires have about half the
+# resistance of those on M2 and M3
+export MIN_CLK_ROUTING_LAYER   = M4
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Filler and decap cells go in after detailed routing. The platform has no
+# metal density rules, so no metal fill is drawn.
+export USE_FILL             = 0
+export PRE_FINAL_REPORT_TCL = flow/geoduck_arf/finish.tcl

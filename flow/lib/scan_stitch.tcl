@@ -8,7 +8,8 @@
 # first stage and the first stage feeds nothing but the second.
 
 namespace eval ::scan_stitch {
-  variable strip_um 5.0
+  variable strip_um    5.0
+  variable port_buffer BUFx4_ASAP7_75t_L
 }
 
 # Clock port reached from a clock pin through buffers, inverters and gates
@@ -147,7 +148,18 @@ proc ::scan_stitch::connect_chain {block index cells} {
       odb::dbNet_destroy $tied_net
     }
   }
-  $out_term connect $previous
+
+  # The chain leaves through a buffer of its own beside the port, so that
+  # the port does not load the last register's functional net
+  set master [[ord::get_db] findMaster $::scan_stitch::port_buffer]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set output [odb::dbNet_create $block "scan_out_buffer_${index}_net"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  $out_term connect $output
+  set box [$out_term getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 }
 
 proc ::scan_stitch::run {chains} {
@@ -202,3 +214,4 @@ proc ::scan_stitch::run {chains} {
 }
 
 ::scan_stitch::run $::env(SCAN_CHAINS)
+global_connect

@@ -1,0 +1,65 @@
+# ============================================================================
+# clock.tcl : arf_bank macro clocks and repair after the tree
+# ============================================================================
+
+source flow/lib/clock_tree.tcl
+
+# ----------------------------------------------------------------------------
+# Root
+# ----------------------------------------------------------------------------
+
+# The root buffer stands near the centre of the registers, far from the
+# clock pin at the port edge's inner corner
+clock_tree::buffer_port clk BUFx12_ASAP7_75t_L
+global_connect
+detailed_placement
+
+# The port budgets count from the mean clock arrival once the tree is built
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register files
+# ----------------------------------------------------------------------------
+
+# The register files hang on the ungated tree 40 ps ahead of the registers'
+# mean arrival at the slow corner, since their pins need 50 ps of hold and
+# the lane registers that write them are clocked after the mean. Their two
+# buffers take about 100 ps there.
+set register_latency [mean_clock_arrival clk slow]
+utl::info FLW 9207 [format "clock_tree: register mean arrival %.1f ps" $register_latency]
+clock_tree::attach_at_arrival "*u_macro" clk [expr {$register_latency - 40}] 100
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# Placement parasitics read low against routed ones, so the tree is sized to
+# 50 ps against the SDC's 60
+clock_tree::upsize_slow_drivers 50
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

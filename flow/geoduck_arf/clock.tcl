@@ -1,0 +1,82 @@
+# ============================================================================
+# clock.tcl : geoduck_arf macro and bank clocks, repair after the tree
+# ============================================================================
+
+source flow/lib/clock_tree.tcl
+
+# ----------------------------------------------------------------------------
+# Roots
+# ----------------------------------------------------------------------------
+
+# Both clock pins sit on the north edge, far from the roots of their trees
+clock_tree::buffer_port clk  BUFx12_ASAP7_75t_L
+clock_tree::buffer_port pclk BUFx12_ASAP7_75t_L
+global_connect
+detailed_placement
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# A bank's registers are clocked its own mean latency after its clock pin.
+# Each bank hangs where its registers then meet the top's mean arrival at
+# the slow corner, so that the top registers that launch into it and its
+# port registers are balanced. The two buffers of a bank's clock pin take
+# about 70 ps there.
+set channel [open $::env(BANK_VIEWS)/arf_bank_slow.latency]
+set bank_latency [string trim [read $channel]]
+close $channel
+set top_latency [mean_clock_arrival clk slow]
+utl::info FLW 9205 [format "clock_tree: top mean arrival %.1f ps, bank latency %.1f ps" \
+  $top_latency $bank_latency]
+clock_tree::attach_at_arrival "u_bank*" clk [expr {$top_latency - $bank_latency}] 70
+
+# ----------------------------------------------------------------------------
+# Staging buffers
+# ----------------------------------------------------------------------------
+
+# The staging buffers hang on the ungated tree 40 ps ahead of the registers'
+# mean arrival at the slow corner, so that their 50 ps hold time is met
+# without delay buffers. Their two buffers take about 100 ps there.
+clock_tree::attach_at_arrival "u_staging_queue.*" clk [expr {$top_latency - 40}] 100
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival once the tree is built
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Placement parasitics read low against routed ones, so the tree is sized to
+# 50 ps against the SDC's 60
+clock_tree::upsize_slow_drivers 50
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

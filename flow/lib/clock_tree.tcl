@@ -1,0 +1,274 @@
+# ============================================================================
+# clock_tree.tcl : macro clock pins around the clock tree step
+# ============================================================================
+
+# The tree builder puts macro clock pins and clock gates on one tree of
+# their own, which it does not balance against the register branches. The
+# macro clock pins are therefore taken off the clock before the tree is
+# built, and hung on the built tree afterwards, each behind a buffer of its
+# own at a chosen point.
+
+namespace eval ::clock_tree {
+  variable detached {}
+  variable buffer_cell BUFx12_ASAP7_75t_L
+}
+
+# ----------------------------------------------------------------------------
+# Before the tree
+# ----------------------------------------------------------------------------
+
+# Disconnect every clock pin of a hard macro and remember its net
+proc ::clock_tree::detach_macro_clocks {pin_names} {
+  variable detached
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $pin_names {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend detached [list [$inst getName] $name [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  utl::info FLW 9201 "clock_tree: [llength $detached] macro clock pins taken off the clock"
+  set ::clock_tree_detached $detached
+}
+
+# ----------------------------------------------------------------------------
+# After the tree
+# ----------------------------------------------------------------------------
+
+proc ::clock_tree::pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Detached pins grouped by instance: {instance {pin ...}}
+proc ::clock_tree::detached_by_instance {} {
+  set groups {}
+  foreach entry $::clock_tree_detached {
+    lassign $entry inst_name pin_name
+    dict lappend groups $inst_name $pin_name
+  }
+  return $groups
+}
+
+# Hang each macro that matches the pattern on the net that clocks a given
+# clock gate, behind one buffer of its own. In the gate's name
+# {module} stands for the module two levels above the macro: with
+# "{module}u_result_gate.u_icg", g_lane[5].u_lane.u_wide.u_macro hangs on
+# the clock of g_lane[5].u_lane.u_result_gate.u_icg.
+proc ::clock_tree::attach_beside_gate {pattern gate_name} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {inst_name pin_names} [detached_by_instance] {
+    if {![string match $pattern $inst_name]} {
+      continue
+    }
+    set inst   [$block findInst $inst_name]
+    set module [regsub {[^.]+\.[^.]+$} $inst_name ""]
+    set gate   [$block findInst [string map [list "{module}" $module] $gate_name]]
+    if {$gate eq "NULL"} {
+      utl::error FLW 9202 "clock_tree: no clock gate $gate_name for $inst_name"
+    }
+    set iterms {}
+    foreach name $pin_names {
+      lappend iterms [$inst findITerm $name]
+    }
+    attach_instance $inst $iterms [[$gate findITerm CLK] getNet]
+    incr count
+  }
+  utl::info FLW 9203 "clock_tree: $count macros hung beside $gate_name"
+}
+
+# Give the pins two buffers of their own, driven from the net: one beside
+# the net's driver, so that the tree net keeps its short wires, and one at
+# the pins, so that the macros' 25 fF clock pins sit on a short wire. The
+# long wire between them is driven by the first buffer.
+proc ::clock_tree::attach_instance {inst iterms net} {
+  variable buffer_cell
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set base   [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+
+  set first  [odb::dbInst_create $block $master clkmacro_${base}_0]
+  set second [odb::dbInst_create $block $master clkmacro_${base}_1]
+  set trunk  [odb::dbNet_create $block clkmacro_${base}_trunk]
+  set leaf   [odb::dbNet_create $block clkmacro_${base}_leaf]
+  $trunk setSigType CLOCK
+  $leaf  setSigType CLOCK
+  [$first  findITerm A] connect $net
+  [$first  findITerm Y] connect $trunk
+  [$second findITerm A] connect $trunk
+  [$second findITerm Y] connect $leaf
+  foreach iterm $iterms {
+    $iterm connect $leaf
+  }
+
+  # Detailed placement legalizes both
+  lassign [driver_location $net] x y
+  $first setLocation $x $y
+  $first setPlacementStatus PLACED
+  lassign [pin_center [lindex $iterms 0]] x y
+  $second setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $second setPlacementStatus PLACED
+}
+
+# Location of the net's driving instance, or of its port
+proc ::clock_tree::driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# A buffer beside the clock port takes every load of the port's net, so that
+# the port drives a short wire wherever the tree's root stands
+proc ::clock_tree::buffer_port {port cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set net    [[$block findBTerm $port] getNet]
+
+  set buffer [odb::dbInst_create $block $master clkport_${port}]
+  set output [odb::dbNet_create $block clkport_${port}_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+
+  lassign [driver_location $net] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Upsize clock buffers whose output or loads see a slew over the limit at
+# the slow corner, one size a pass
+proc ::clock_tree::upsize_slow_drivers {limit} {
+  set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set step [lsearch $ladder [[$inst getMaster] getName]]
+      if {$step < 0 || $step == [llength $ladder] - 1} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst [get_property [get_pins [$inst getName]/Y] slew_max]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst > $limit} {
+        replace_cell [get_cells [$inst getName]] [lindex $ladder [expr {$step + 1}]]
+        incr resized
+      }
+    }
+    utl::info FLW 9206 "clock_tree: pass $pass upsized $resized clock buffers"
+    if {$resized == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Nets of the clock's root tree: from the port through buffers, up to the
+# clock gates and registers
+proc ::clock_tree::root_tree_nets {port} {
+  set block [ord::get_db_block]
+  set nets  [list [[$block findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Latest arrival of the clock at the driver of a root tree net; the port's
+# own net counts from zero
+proc ::clock_tree::net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+
+# Hang each macro that matches the pattern on the root tree net whose clock
+# arrives nearest the target time, allowing for the macro's own buffer. Of
+# the nets within 10 ps of the best, the one with the nearest driver wins.
+proc ::clock_tree::attach_at_arrival {pattern port target buffer_delay} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [root_tree_nets $port] {
+    lappend nets [list $net [net_arrival $net]]
+  }
+  set count 0
+  dict for {inst_name pin_names} [detached_by_instance] {
+    if {![string match $pattern $inst_name]} {
+      continue
+    }
+    set inst   [$block findInst $inst_name]
+    set iterms {}
+    foreach name $pin_names {
+      lappend iterms [$inst findITerm $name]
+    }
+    lassign [pin_center [lindex $iterms 0]] x y
+
+    set least ""
+    foreach entry $nets {
+      set error [expr {abs([lindex $entry 1] + $buffer_delay - $target)}]
+      if {$least eq "" || $error < $least} {
+        set least $error
+      }
+    }
+    set best ""
+    foreach entry $nets {
+      lassign $entry net arrival
+      if {abs($arrival + $buffer_delay - $target) > $least + 10} {
+        continue
+      }
+      set distance [driver_distance $net $x $y]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $net $arrival $distance]
+      }
+    }
+    lassign $best net arrival
+    attach_instance $inst $iterms $net
+    utl::info FLW 9204 [format "clock_tree: %s on %s, driver at %.1f ps for a target of %.1f ps" \
+      $inst_name [$net getName] $arrival $target]
+    incr count
+  }
+  return $count
+}
+
+# Manhattan distance from the net's driver, or its port, to (x, y)
+proc ::clock_tree::driver_distance {net x y} {
+  lassign [driver_location $net] driver_x driver_y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+}
