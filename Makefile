@@ -63,16 +63,18 @@ $(call STAMP,$(1))/synth.key: FORCE
 
 $(call STAMP,$(1))/synth.done: $(call STAMP,$(1))/synth.key
 	@echo "== $(1): synthesis"
-	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	$(TIMED) $$@.seconds $(call ORFS,$(1)) $$(SYNTH_SETTINGS_$(1)) do-yosys-canonicalize do-yosys
 	@touch $$@
 
 $(call STAMP,$(1))/floorplan.key: $(call STAMP,$(1))/synth.key FORCE
 	@$(KEY) $$@ Floorplan flow/$(1)/config.mk $$< $(FLOORPLAN_LIB) $(4) \
 	  $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl)
 
+# The database is made from the netlist here, not at synthesis, because it
+# takes the hardened blocks' LEF masters as they are at this point
 $(call STAMP,$(1))/floorplan.done: $(call STAMP,$(1))/floorplan.key $(call STAMP,$(1))/synth.done
 	@echo "== $(1): floorplan"
-	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-floorplan
+	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-1_synth do-floorplan
 	@touch $$@
 
 $(call STAMP,$(1))/place.key: $(call STAMP,$(1))/floorplan.key FORCE
@@ -97,12 +99,27 @@ $(call STAMP,$(1))/route.key: $(call STAMP,$(1))/cts.key FORCE
 $(call STAMP,$(1))/route.done: $(call STAMP,$(1))/route.key $(call STAMP,$(1))/cts.done
 	@echo "== $(1): routing"
 	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-route
+	cp $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_3_routed.odb
+	cp $(call RESULTS,$(1))/5_route.sdc $(call RESULTS,$(1))/5_3_routed.sdc
 	@touch $$@
 
-$(call STAMP,$(1))/finish.key: $(call STAMP,$(1))/route.key FORCE
+# The ECO round reads the routed database and writes the one that the
+# finish stage reads, so a rerun of the round starts from the routing again
+$(call STAMP,$(1))/eco.key: $(call STAMP,$(1))/route.key FORCE
+	@$(KEY) $$@ Eco flow/$(1)/config.mk $$< flow/lib/eco.tcl $(3)
+
+$(call STAMP,$(1))/eco.done: $(call STAMP,$(1))/eco.key $(call STAMP,$(1))/route.done
+	@echo "== $(1): ECO round on the routed database"
+	$(TIMED) $$@.seconds $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_ODB=5_3_routed.odb ECO_SDC=5_3_routed.sdc > build/$(1)/eco.log 2>&1
+	cp $(call RESULTS,$(1))/5_4_eco.odb $(call RESULTS,$(1))/5_route.odb
+	cp $(call RESULTS,$(1))/5_4_eco.sdc $(call RESULTS,$(1))/5_route.sdc
+	@touch $$@
+
+$(call STAMP,$(1))/finish.key: $(call STAMP,$(1))/eco.key FORCE
 	@$(KEY) $$@ Finish flow/$(1)/config.mk $$< $$(wildcard flow/$(1)/finish.tcl)
 
-$(call STAMP,$(1))/finish.done: $(call STAMP,$(1))/finish.key $(call STAMP,$(1))/route.done
+$(call STAMP,$(1))/finish.done: $(call STAMP,$(1))/finish.key $(call STAMP,$(1))/eco.done
 	@echo "== $(1): fill, final report and GDS"
 	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-finish do-gds
 	@touch $$@
@@ -161,15 +178,44 @@ $(eval $(call view_rule,fast,$(call STAMP,arf_bank)/views.typical.done))
 $(call STAMP,arf_bank)/views.done: $(call STAMP,arf_bank)/views.fast.done
 	@touch $@
 
+# Views of the placed bank for the top's synthesis alone, which needs the
+# bank's pins and not its timing, so that CI synthesizes the top without
+# routing the bank
+BANK_SYNTH_VIEWS = build/arf_bank/views_synth
+
+$(call STAMP,arf_bank)/views_synth.key: $(call STAMP,arf_bank)/place.key FORCE
+	@$(KEY) $@ Views flow/arf_bank/config.mk $< flow/lib/views.tcl $(BANK_SDC)
+
+define synth_view_rule
+$(call STAMP,arf_bank)/views_synth.$(1).done: $(call STAMP,arf_bank)/views_synth.key $(call STAMP,arf_bank)/place.done $(2)
+	@echo "== arf_bank: $(1) view of the placed bank"
+	@mkdir -p $(BANK_SYNTH_VIEWS)
+	$(TIMED) $$@.seconds $(call ORFS,arf_bank) run RUN_SCRIPT=flow/lib/views.tcl \
+	  RUN_LOG_NAME_STEM=3_views_synth_$(1) VIEW_CORNER=$(1) VIEW_DIR=$(BANK_SYNTH_VIEWS) \
+	  VIEW_ODB=$(call RESULTS,arf_bank)/3_place.odb VIEW_SPEF= VIEW_SDC=constraints/arf_bank.flow.sdc \
+	  > $(BANK_SYNTH_VIEWS)/$(1).log 2>&1
+	@touch $$@
+endef
+
+$(eval $(call synth_view_rule,slow,))
+$(eval $(call synth_view_rule,fast,$(call STAMP,arf_bank)/views_synth.slow.done))
+
+$(call STAMP,arf_bank)/views_synth.done: $(call STAMP,arf_bank)/views_synth.fast.done
+	@touch $@
+
+SYNTH_SETTINGS_geoduck_arf = BANK_VIEWS=$(BANK_SYNTH_VIEWS)
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
 $(eval $(call level_rules,geoduck_arf,$(TOP_RTL),$(TOP_SDC),$(call STAMP,arf_bank)/views.key))
 
-# The bank's views are read from synthesis on. Their content enters the top
-# through the floorplan key, so a new view reruns the top from its floorplan.
-$(call STAMP,geoduck_arf)/synth.done: | $(call STAMP,arf_bank)/views.done
+# Synthesis reads the placed bank's views, and the floorplan on, which makes
+# the database from the netlist, reads the routed bank's. Their content
+# enters the top through the floorplan key, so a new view reruns the top
+# from its floorplan.
+$(call STAMP,geoduck_arf)/synth.done: | $(call STAMP,arf_bank)/views_synth.done
 $(call STAMP,geoduck_arf)/floorplan.done: | $(call STAMP,arf_bank)/views.done
 
 # ----------------------------------------------------------------------------
@@ -445,7 +491,7 @@ bump-sources: $(call STAMP,geoduck_arf)/floorplan.done
 # Every level to GDS, the sign-off command at both levels and the project's
 # own checks. Each step runs even when one before it failed, and the target
 # fails at the end if any did.
-SIGNOFF_STEPS = signoff-bank signoff-top check-latency check-xprop check-scan flat-timing \
+SIGNOFF_STEPS = signoff-bank signoff-top check-latency check-xprop check-xprop-netlist check-scan flat-timing \
                 check-clock-slew check-idle-power check-vt-share check-utilization
 
 signoff:
@@ -562,3 +608,29 @@ check-utilization-bad:
 	while read -r line; do grep -qF "$$line" $(UTILIZATION_BAD)/check.log || { echo "missing: $$line"; exit 1; }; done \
 	  < tests/cases/utilization_bad/expected.txt
 	@echo "check_utilization failed on the east bank column moved out, as expected"
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation of the netlists
+# ----------------------------------------------------------------------------
+
+.PHONY: check-xprop-netlist check-xprop-netlist-bad
+
+XPROP_TOP_NETLIST  ?= $(call RESULTS,geoduck_arf)/6_final.v
+XPROP_BANK_NETLIST ?= $(call RESULTS,arf_bank)/6_final.v
+XPROP_NETLIST_BAD   = build/xprop_netlist/bad
+
+check-xprop-netlist:
+	XPROP_VIEW=netlist XPROP_TOP_NETLIST=$(XPROP_TOP_NETLIST) XPROP_BANK_NETLIST=$(XPROP_BANK_NETLIST) \
+	  scripts/check_reset_xprop.sh
+
+# A copy of the top netlist loses the reset term of u_skid0.valid1, and the
+# check must name the output it leaves unknown
+check-xprop-netlist-bad:
+	rm -rf $(XPROP_NETLIST_BAD)
+	mkdir -p $(XPROP_NETLIST_BAD)
+	tclsh tests/cases/xprop_netlist_bad/make_bad.tcl $(XPROP_TOP_NETLIST) $(XPROP_NETLIST_BAD)/geoduck_arf.v \
+	  > $(XPROP_NETLIST_BAD)/make_bad.log
+	! XPROP_VIEW=netlist XPROP_TOP_NETLIST=$(XPROP_NETLIST_BAD)/geoduck_arf.v XPROP_BANK_NETLIST=$(XPROP_BANK_NETLIST) \
+	  XPROP_BUILD=$(XPROP_NETLIST_BAD)/run scripts/check_reset_xprop.sh > $(XPROP_NETLIST_BAD)/check.log 2>&1
+	grep -E '^XPROP FAIL acc0_ready ' $(XPROP_NETLIST_BAD)/check.log
+	@echo "check_reset_xprop failed on the top netlist without the skid-buffer reset, as expected"

@@ -60,10 +60,10 @@ R6   The two staging buffers (33.25 x 46.8 um)  high     The band is 100 um high
      band, neither stacked (93.6 um high) nor            The die becomes 310 x 258 um and each bank
      side by side (521 pins into a 5.5 um gap).          149 x 79 um (section 7.1).
 
-R7   With the bank ports on the inner 90 um of  medium   The bank ports sit on the inner 68 um,     ``scripts/check_floorplan`` (pin
-     the port edge, the mirrored east banks put          about a third of the M3 and M5 tracks      span), top placement
-     22 um of pins and selects over the staging          (sections 7.3 and 7.4).
-     region.
+R7   With the bank ports on the inner 90 um of  medium   The bank ports sit on the inner 80 um,     ``scripts/check_floorplan`` (pin
+     the port edge, the mirrored east banks put          on M3 alone, every second track at most,   span), top placement and global
+     22 um of pins and selects over the staging          and end 19 um short of the staging         route
+     region.                                             buffers (sections 7.3 and 7.4).
 
 R8   The staging buffers also have only a       medium   A 10% derate on all three macros, and      ``signoff run --early``, sdc check
      typical view, but only the regfiles were            figures that rest on them are marked as

@@ -493,8 +493,9 @@ Width        149.04 (bank) + 12 + 149.04 (bank)    310.08
 Height       75.06 (bank) + 108.54 (band) + 75.06  258.66
 ============ ===================================== ==========
 
-The two bank columns are 12 um apart, and that plain channel is the only one,
-at the limit of 12 um. The band must hold the two staging buffers, which
+The two bank columns are 11.97 um apart, and that plain channel is the only
+one, inside the limit of 12 um. The east banks stand 18 nm inside the core's
+east edge, where their mirrored M3 pins fall on the top's M3 tracks. The band must hold the two staging buffers, which
 stand one above the other (93.6 um) at its east end. The plan's bank was 79 um
 high for 24,000 cells. The first synthesis gave about 15,300 cells, so the
 bank's port strip was cut at trial placement to keep the bank near its
@@ -541,11 +542,12 @@ Pair width               8.36 + 20 (channel) + 8.36      36.72
 Bank width               4 pairs of 36.72                146.9 of 149.04
 ======================== =============================== ==========
 
-The bank's ports sit on M3 and M5 along the inner 68 um of the port edge. After
-mirroring they face the die centre in all four places, at x 81 to 149 in the
-west banks and x 161 to 229 in the east banks. Both spans lie inside the band
-middle and leave its ends free for the accumulate entry and the staging
-buffers. The bank's clock pin sits at the inner corner of the port edge.
+The bank's ports sit on M3 along the inner 80 um of the port edge. After
+mirroring they face the die centre in all four places, at x 69 to 149 in the
+west banks and x 161 to 241 in the east banks. The east span ends 19 um
+short of the staging buffers, and the west span reaches 11 um into the band
+west, whose accumulate entry lies along the west edge. The bank's clock pin sits on M3 at the inner corner of the port
+edge.
 
 7.4 Pins
 --------
@@ -556,13 +558,22 @@ following table.
 =================== ====== ==================== ========== ========
 Pins                Count  Span                 Tracks     Use
 =================== ====== ==================== ========== ========
-Bank port edge      1,056  68 um, M3 and M5     3,305      32%
+Bank port edge      1,056  80 um, M3            2,222      48%
 Top west edge       1,064  100 um, M4 and M6    3,645      29%
 Top east edge       287    100 um, M4 and M6    3,645      8%
 Top north edge      127    12 um, M5 and M7     437        29%
 =================== ====== ==================== ========== ========
 
 The pitches are 36 nm on M3, 48 nm on M4 and M5, and 64 nm on M6 and M7.
+
+The bank's ports are on M3 alone. A bank mirrored in x keeps its pins on the
+top's tracks only on one layer, because the M3 and M5 track offsets (9 nm
+and 12 nm) give mirrored residues that no single position meets on both.
+With pins on both layers, the router found no access point for one pin of
+each mirrored bank at every position tried, so the east banks are placed for
+M3 and every port uses it. Pins on neighbouring tracks left shorts at the
+bank's edge, so the pins stand at least two tracks apart, which needs the
+80 um span in place of the plan's 68 um.
 
 7.5 Band routing
 ----------------
@@ -608,9 +619,30 @@ Level           Signal layers  Power                              Supply feed
 =============== ============== ================================== ===================
 
 M8 and M9 carry power only. The top is fed at the parent's bump sites on M9,
-50 um apart for each rail, given to the sign-off run as the power sources.
-Each bump is modelled as source points along the straps under a 16 um pad. The
-M8 and M9 straps are denser over the banks' macro rows.
+50 um apart for each rail (VDD from 25 um, VSS from 50 um in both
+directions), given to the sign-off run as the power sources. Each bump is
+modelled as source points 4 um apart along every strap of its rail under a
+16 um pad.
+
+The straps of each level are given in the following table. Pitches are
+those of one rail, and the two rails' straps stand side by side.
+
+=============== ===== ============ ========== ===========================
+Level           Layer Width (um)   Pitch (um) Where
+=============== ===== ============ ========== ===========================
+``arf_bank``    M5    0.12         2.7        whole bank
+``arf_bank``    M5    0.12         1.08       over each register file
+``arf_bank``    M6    0.288        2.7        whole bank, supply pins
+``geoduck_arf`` M5    0.12         5.4        band
+``geoduck_arf`` M6    0.288        5.4        band
+``geoduck_arf`` M7    0.544        10.8       whole die
+``geoduck_arf`` M8    1.6          10.8       whole die
+``geoduck_arf`` M9    1.6          10.8       whole die
+=============== ===== ============ ========== ===========================
+
+The M9 pitch of 10.8 um puts at least one strap of each rail under every
+bump pad. The M8 and M9 straps keep that pitch over the whole die, so the
+banks' macro rows get the dense straps that their current density needs.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 because the drop from the bumps to the bank pins adds to the drop inside the
@@ -640,7 +672,7 @@ Macro                    Each (mW)  Count        Total (mW)
 ======================== ========== ============ ==========
 
 One bank's regfiles draw 22.4 mW over a macro row of 149 um by 50.4 um, about
-3.0 W/mm2. This density sets the extra M8 and M9 straps over the macro rows.
+3.0 W/mm2. This density sets the M8 and M9 pitch.
 
 9 Clocking
 ==========
@@ -661,6 +693,31 @@ The gated and ungated branches have different insertion delays. The top's
 launch registers toward the banks and the banks' port registers are balanced
 at the fast corner, and each level keeps its port registers near the mean
 clock arrival that its budgets count from (section 6.2).
+
+Each level's tree is built by the tree builder with the macro clock pins
+taken off the clock, and the macros are then hung back on the ungated tree
+at a chosen arrival, each behind two buffers of its own (one beside the
+tapped net's driver, one at the macro's pins). The taps are given in the
+following table, as arrivals at the slow corner.
+
+==================== ============================================= ============
+Macros               Tap                                           Reason
+==================== ============================================= ============
+register files       40 ps ahead of the bank registers' mean       50 ps hold
+                                                                   at the pins
+staging buffers      40 ps ahead of the top registers' mean        50 ps hold
+                                                                   at the pins
+bank clock pins      the top's mean less the bank's own mean       balance
+                     latency                                       across the
+                                                                   boundary
+==================== ============================================= ============
+
+A buffer at each clock port takes the port's loads, because the tree's root
+stands near the centre of the registers. The SDC limits the slew on every
+clock path to 60 ps, the tree is sized to 50 ps at the slow corner on
+placement parasitics, and the clock nets are routed on M4 and above. The
+project's own clock slew check measures every pin of the tree at every
+corner and mode on the final layout.
 
 The paths between ``clk`` and ``pclk`` pass only through the handshake of
 section 5.5 and the reset synchronizers. Each is bounded by a maximum delay

@@ -133,9 +133,55 @@ until ``presetn`` has been low for 6 ``pclk`` cycles, and the check applies
 that sequence. It passes with it, and fails with a core reset shorter than
 about 40 cycles at power-up.
 
+The monitor names each output at the first cycle it is unknown and lets the
+run go on, so that one unknown output does not hide another. The run fails
+at its end if any output was named.
+
+``make check-xprop-netlist`` runs the same testbench in functional mode on
+the final netlists of both levels (``XPROP_TOP_NETLIST`` and
+``XPROP_BANK_NETLIST`` select others). The cells are the kit's Verilog
+models with their function as written, the timing removed and a copy for
+each threshold voltage, and the macros are the behavioral models. The kit's
+clock gate is a latch that is open while ``CLK`` is low, on ``ENA`` or
+``SE``, followed by an AND with ``CLK``, as in the model of the RTL run.
+Without delays the clock tree adds only delta cycles, and a flop on a late
+branch captures what a flop on an early branch launched at the same edge,
+so every flop output is delayed by 10 ps. ``make check-xprop-netlist-bad``
+copies the gates from the core reset to the D input of ``u_skid0.valid1`` in
+a copy of the top netlist, ties the reset input of the copy inactive and
+passes only if the check fails on ``acc0_ready``. Synthesis shares that
+reset term with ``ready_q``, which keeps its reset.
+
+The netlist run was made on the routed bank and on the top after its clock
+tree, because the top's final netlist did not exist yet. Every ready, valid,
+last, ``pready`` and ``pslverr`` output is known in its window, the
+registers read their reset values and the row is correct, so no output was
+found that the gates leave unknown where the RTL resolves it. The check
+fails on seven scan outputs. Each of them is the end of a chain whose last
+register has no reset, and the RTL ties ``scan_out`` to 0 because the chains
+are stitched after synthesis, so the RTL run cannot show them. The chain
+ends are given in the following table.
+
+=================== ============================================ ==============================
+Output              Last register of the chain                   Known from
+=================== ============================================ ==============================
+``scan_out[1]``     ``u_staging_queue.last_flags[71]``           not within the run
+``scan_out[2]``     ``u_apb_regs.u_core.command_addr[3]``        the first APB access
+``scan_out[3]``     ``u_apb_regs.u_port.request_addr[5]``        the first APB access
+``scan_out[4b+6]``  ``g_lane[7].u_lane.result_b2[25]`` of bank b  the clear of the wide region
+=================== ============================================ ==============================
+
+The chain order follows placement, so another netlist can end on other
+registers. In functional operation the scan outputs carry these registers'
+data, and the interface specification gives them no value there. The check
+fails until every chain ends on a register with a reset, ``scan_out`` is
+held at 0 while ``scan_en`` is 0, or the specification takes the scan
+outputs out of the rule. A netlist run takes about 20 s and the bad case
+about 55 s.
+
 6 Not Run
 =========
 
-Gate-level simulation of the netlists, the scan shift simulation, the
-four-state reset simulation and the idle-power measurement wait for the first
-full pass.
+Gate-level simulation of the netlists, the scan shift simulation and the
+idle-power measurement wait for the first full pass, and so does the
+four-state reset simulation of the top's final netlist.

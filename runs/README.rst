@@ -6,11 +6,12 @@ Geoduck-ARF Run Record
 ======
 
 Every implementation run is listed in the following table, newest last. All
-timing is functional mode at SS (0.63 V, 100 C) with 5% OCV, the 10% memory
-derate and 30 ps setup uncertainty. Until the clock tree exists, clocks are
-ideal and hold is given for information only. Figures that rest on the
-typical-only memory views are estimates. Overflow and DRC counts wait for
-global and detailed routing, which no run has reached yet.
+setup timing is functional mode at SS (0.63 V, 100 C) with 5% OCV, the 10%
+memory derate and 30 ps setup uncertainty, and hold is at FF with 8 ps. Until
+the clock tree exists, clocks are ideal and hold is given for information
+only. Clock tree runs give placement-parasitic timing after the step's
+repair, routed runs the sign-off run's extracted timing. Figures that rest
+on the typical-only memory views are estimates.
 
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 #    Level        Stage         WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Util. (%) Record
@@ -21,6 +22,18 @@ P3   geoduck_arf  3_place       -73.2    -307.0   +25.3     not run   none  64.3
 P4   geoduck_arf  3_place       +2.9     0        +25.2     not run   none  64.3      placement, section 4
 P5   geoduck_arf  3_place       +42.8    0        +24.1     not run   none  64.3      bounds_compare.rst
 T1   arf_bank     4_1_cts       -84.6    -22266   -346.6    not run   none  stopped   bank_cts_trial.rst
+C1   arf_bank     4_1_cts       -5.0     stopped  -67.3     not run   none  stopped   bank_clock_tree.rst
+C2   arf_bank     4_1_cts       +22.7    0        +8.0      not run   none  not read  bank_clock_tree.rst
+C3   arf_bank     4_1_cts       stopped  stopped  -84.9     not run   none  stopped   bank_clock_tree.rst
+C4   arf_bank     4_1_cts       +26.0    0        +8.4      not run   none  not read  bank_clock_tree.rst
+R1   arf_bank     6_final       +26.4    0        +8.1      0         0     not read  bank_routed.rst (S1)
+C5   arf_bank     4_1_cts       +32.0    0        +8.1      not run   none  not read  bank_routed.rst
+R2   arf_bank     6_final       +29.9    0        +8.3      0         0     50.3      bank_routed.rst (S2, S3)
+G1   geoduck_arf  5_1_grt       +14.8    0        +10.5     stopped   none  not read  top_pin_access.rst
+G2   geoduck_arf  5_1_grt       +13.6    0        +10.0     stopped   none  not read  top_pin_access.rst
+G3   geoduck_arf  5_1_grt       +14.4    0        +10.7     stopped   none  not read  top_pin_access.rst
+G4   geoduck_arf  5_1_grt       not read not read not read  stopped   none  not read  top_pin_access.rst
+G5   geoduck_arf  5_1_grt       +23.5    0        +10.4     stopped   none  not read  top_pin_access.rst
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of

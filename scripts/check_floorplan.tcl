@@ -235,9 +235,9 @@ foreach bterm [$block getBTerms] {
 verdict pins_placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] ports without a pin [lrange $unplaced 0 4]"
 
 if {$level eq "arf_bank"} {
-  set span_um 68.0
-  check_ports pins_port_edge {*} south {M3 M5} [expr {$die_right - $span_um}] $die_right
-  check_ports pins_clock {clk} south {M3 M5} [expr {$die_right - 2.0}] $die_right
+  set span_um 80.0
+  check_ports pins_port_edge {*} south {M3} [expr {$die_right - $span_um}] $die_right
+  check_ports pins_clock {clk} south {M3} [expr {$die_right - 2.0}] $die_right
 } else {
   set bank_height [um [[[$block findInst u_bank0] getMaster] getHeight]]
   set band_bottom [expr {$core_bottom + $bank_height}]

@@ -68,7 +68,13 @@ export MAX_ROUTING_LAYER   = M6
 
 export PRE_IO_PLACEMENT_TCL  = flow/arf_bank/pins.tcl
 export IO_PLACER_H           = M4
-export IO_PLACER_V           = M3 M5
+# Every port on M3, whose tracks the mirrored banks keep at the top. Pins on
+# M5 as well left one pin of each mirrored bank without an access point at
+# every offset tried (DRT-0073), since M3 and M5 cannot both be on track.
+# Pins on neighbouring tracks left shorts at the edge, so they stand two
+# tracks apart.
+export IO_PLACER_V           = M3
+export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/repair_place.tcl

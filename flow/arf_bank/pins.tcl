@@ -2,11 +2,11 @@
 # pins.tcl : arf_bank ports along the inner end of the south edge
 # ============================================================================
 
-# Every port sits on M3 or M5 within the east 68 um of the south (port) edge,
+# Every port sits on M3 within the east 80 um of the south (port) edge,
 # the end nearest the die centre in all four placements. The clock pin is at
 # the south-east corner.
 
-set pin_span_um 68.0
+set pin_span_um 80.0
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -22,7 +22,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# On M3, whose tracks every placement of the bank keeps
 place_pin -pin_name clk -layer M3 -location [list [expr {$die_right - 0.5}] 0] -force_to_die_boundary
 
 set_io_pin_constraint -pin_names $port_names \

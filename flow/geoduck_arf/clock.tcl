@@ -27,14 +27,16 @@ estimate_parasitics -placement
 # Each bank hangs where its registers then meet the top's mean arrival at
 # the slow corner, so that the top registers that launch into it and its
 # port registers are balanced. The two buffers of a bank's clock pin take
-# about 70 ps there.
+# about 70 ps there. The buffer at the bank's pin stands 2 um outside the
+# bank, since a buffer legalized onto the pin left the router no access
+# point for u_bank3/clk (DRT-0073).
 set channel [open $::env(BANK_VIEWS)/arf_bank_slow.latency]
 set bank_latency [string trim [read $channel]]
 close $channel
 set top_latency [mean_clock_arrival clk slow]
 utl::info FLW 9205 [format "clock_tree: top mean arrival %.1f ps, bank latency %.1f ps" \
   $top_latency $bank_latency]
-clock_tree::attach_at_arrival "u_bank*" clk [expr {$top_latency - $bank_latency}] 70
+clock_tree::attach_at_arrival "u_bank*" clk [expr {$top_latency - $bank_latency}] 70 2.0
 
 # ----------------------------------------------------------------------------
 # Staging buffers

@@ -12,10 +12,14 @@ lassign [::floorplan::core] core_left core_bottom core_right core_top
 # ----------------------------------------------------------------------------
 
 # One bank in each corner, mirrored so that every port edge faces the band
-# and every pin span ends near the die centre. A mirrored bank cannot have
-# both its M3 and its M5 pins on the top's tracks (their offsets are a
-# quarter pitch, 9 and 12 nm, so the mirrored residues clash), so the banks
-# are placed exactly at the core corners.
+# and every pin span ends near the die centre. A bank mirrored in x has its
+# pins, all on M3, on the top's M3 tracks only where its origin plus its
+# width is 18 nm past a multiple of the 36 nm pitch (twice the 9 nm track
+# offset), so the east banks stand up to 36 nm inside the core's east edge.
+# Pins off the tracks by 6 to 18 nm left some pins of the mirrored banks
+# without an access point (DRT-0073).
+set m3_pitch 0.036
+set m3_mirror_residue 0.018
 set corners {
   u_bank0 {R0   west north}
   u_bank1 {MY   east north}
@@ -30,7 +34,12 @@ foreach {name place} $corners {
   }
   lassign $place orient side end
   lassign [::floorplan::size $bank] bank_width bank_height
-  set x [expr {$side eq "west" ? $core_left : $core_right - $bank_width}]
+  if {$side eq "west"} {
+    set x $core_left
+  } else {
+    set right [expr {[::floorplan::snap [expr {$core_right - $m3_mirror_residue}] $m3_pitch] + $m3_mirror_residue}]
+    set x [expr {$right - $bank_width}]
+  }
   set y [expr {$end eq "south" ? $core_bottom : $core_top - $bank_height}]
   ::floorplan::place $bank $x $y $orient
 }

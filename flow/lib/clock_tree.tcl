@@ -89,7 +89,7 @@ proc ::clock_tree::attach_beside_gate {pattern gate_name} {
 # the net's driver, so that the tree net keeps its short wires, and one at
 # the pins, so that the macros' 25 fF clock pins sit on a short wire. The
 # long wire between them is driven by the first buffer.
-proc ::clock_tree::attach_instance {inst iterms net} {
+proc ::clock_tree::attach_instance {inst iterms net {clearance 0}} {
   variable buffer_cell
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -114,8 +114,23 @@ proc ::clock_tree::attach_instance {inst iterms net} {
   $first setLocation $x $y
   $first setPlacementStatus PLACED
   lassign [pin_center [lindex $iterms 0]] x y
+  if {$clearance > 0} {
+    lassign [outside_edge $inst $x $y [ord::microns_to_dbu $clearance]] x y
+  }
   $second setLocation [expr {$x - [$master getWidth] / 2}] $y
   $second setPlacementStatus PLACED
+}
+
+# The point a clearance outside the instance's edge nearest (x, y), so that
+# a buffer legalized there leaves the pin's access free
+proc ::clock_tree::outside_edge {inst x y clearance} {
+  set box [$inst getBBox]
+  set gaps [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]]]
+  return [lrange [lindex [lsort -integer -index 0 $gaps] 0] 1 2]
 }
 
 # Location of the net's driving instance, or of its port
@@ -222,7 +237,8 @@ proc ::clock_tree::net_arrival {net} {
 # Hang each macro that matches the pattern on the root tree net whose clock
 # arrives nearest the target time, allowing for the macro's own buffer. Of
 # the nets within 10 ps of the best, the one with the nearest driver wins.
-proc ::clock_tree::attach_at_arrival {pattern port target buffer_delay} {
+# A clearance in um puts the buffer at the pins that far outside the macro.
+proc ::clock_tree::attach_at_arrival {pattern port target buffer_delay {clearance 0}} {
   set block [ord::get_db_block]
   set nets {}
   foreach net [root_tree_nets $port] {
@@ -259,7 +275,7 @@ proc ::clock_tree::attach_at_arrival {pattern port target buffer_delay} {
       }
     }
     lassign $best net arrival
-    attach_instance $inst $iterms $net
+    attach_instance $inst $iterms $net $clearance
     utl::info FLW 9204 [format "clock_tree: %s on %s, driver at %.1f ps for a target of %.1f ps" \
       $inst_name [$net getName] $arrival $target]
     incr count

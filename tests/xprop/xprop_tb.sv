@@ -19,6 +19,7 @@ module xprop_tb;
   localparam int      PRESET_CYCLES = 4;
   localparam int      SYNC_EDGES    = 4;
   localparam int      APB_LIMIT     = 50;
+  localparam int      ACCEPT_LIMIT  = 200;
   localparam int      ROW_LIMIT     = 200;
   localparam realtime WATCHDOG      = 20000.0;
 
@@ -135,6 +136,19 @@ module xprop_tb;
     $fatal(1);
   endtask
 
+  // The monitor names each output once, at the first cycle it is unknown,
+  // and the run goes on, so that one unknown output hides no other
+  string reported [$];
+
+  function automatic void check_known(string name, logic unknown);
+    if (!unknown) return;
+    foreach (reported[i]) begin
+      if (reported[i] == name) return;
+    end
+    reported.push_back(name);
+    $display("XPROP FAIL %s %t", name, $realtime);
+  endfunction
+
   initial begin
     $timeformat(-9, 1, "ns", 0);
     #(WATCHDOG);
@@ -156,21 +170,23 @@ module xprop_tb;
 
   always @(negedge clk) begin
     if (clk_edges >= MIN_RESET + SYNC_EDGES) begin
-      if ($isunknown(acc0_ready))                           fail("acc0_ready");
-      if ($isunknown(acc1_ready))                           fail("acc1_ready");
-      if ($isunknown(wbreq_ready))                          fail("wbreq_ready");
-      if ($isunknown(wbrow_valid))                          fail("wbrow_valid");
-      if ($isunknown(wbrow_last))                           fail("wbrow_last");
-      if ($isunknown({scan_out[19:4], scan_out[2:0]}))      fail("scan_out");
-      if (wbrow_valid && $isunknown(wbrow_data))            fail("wbrow_data");
+      check_known("acc0_ready",  $isunknown(acc0_ready));
+      check_known("acc1_ready",  $isunknown(acc1_ready));
+      check_known("wbreq_ready", $isunknown(wbreq_ready));
+      check_known("wbrow_valid", $isunknown(wbrow_valid));
+      check_known("wbrow_last",  $isunknown(wbrow_last));
+      check_known("wbrow_data",  wbrow_valid === 1'b1 && $isunknown(wbrow_data));
+      for (int chain = 0; chain < 20; chain++) begin
+        if (chain != 3) check_known($sformatf("scan_out[%0d]", chain), $isunknown(scan_out[chain]));
+      end
     end
 
     if (pclk_edges >= PRESET_CYCLES + SYNC_EDGES) begin
-      if ($isunknown(pready))                               fail("pready");
-      if ($isunknown(pslverr))                              fail("pslverr");
-      if ($isunknown(scan_out[3]))                          fail("scan_out");
+      check_known("pready",      $isunknown(pready));
+      check_known("pslverr",     $isunknown(pslverr));
+      check_known("scan_out[3]", $isunknown(scan_out[3]));
       if (pready) pready_seen = 1'b1;
-      if (pready_seen && $isunknown(prdata))                fail("prdata");
+      check_known("prdata",      pready_seen && $isunknown(prdata));
     end
   end
 
@@ -269,7 +285,12 @@ module xprop_tb;
     acc0_index  = ACC_INDEX;
     acc0_mask   = 8'hFF;
     acc0_addend = addend_value();
-    do @(posedge clk); while (acc0_ready !== 1'b1);
+    waits = 0;
+    do begin
+      @(posedge clk);
+      waits++;
+      if (waits > ACCEPT_LIMIT) fail("acc0_ready");
+    end while (acc0_ready !== 1'b1);
     @(negedge clk);
     acc0_valid  = 1'b0;
     acc0_index  = 9'd0;
@@ -282,7 +303,12 @@ module xprop_tb;
     wbreq_base   = ACC_INDEX;
     wbreq_stride = 9'd1;
     wbreq_count  = 7'd1;
-    do @(posedge clk); while (wbreq_ready !== 1'b1);
+    waits = 0;
+    do begin
+      @(posedge clk);
+      waits++;
+      if (waits > ACCEPT_LIMIT) fail("wbreq_ready");
+    end while (wbreq_ready !== 1'b1);
     @(negedge clk);
     wbreq_valid  = 1'b0;
     wbreq_base   = 9'd0;
@@ -303,6 +329,10 @@ module xprop_tb;
     $display("ROW index %0d 0x%064h last %b", ACC_INDEX, wbrow_data, wbrow_last);
 
     repeat (20) @(posedge clk);
+    if (reported.size() > 0) begin
+      $display("XPROP FAIL %0d outputs unknown after reset", reported.size());
+      $fatal(1);
+    end
     $display("XPROP PASS");
     $finish(0);
   end

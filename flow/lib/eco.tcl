@@ -1,0 +1,101 @@
+# ============================================================================
+# eco.tcl : repair round on the routed database
+# ============================================================================
+
+# The round reads the routed database with extracted parasitics at both
+# corners and repairs what the placement estimate missed: setup, hold, slew
+# and load. Changed cells are legalized, their nets rerouted, and the
+# fillers put back. Without a miss the database passes through unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_ODB) $::env(ECO_SDC)
+source $::env(FASTROUTE_TCL)
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Misses on the routed layout
+# ----------------------------------------------------------------------------
+
+# The kit has one rule set. Its SPEF is read into each corner by name,
+# since parasitics extracted in a session of two corners annotate one.
+proc ::eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc ::eco_misses {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set slew  [sta::max_slew_violation_count]
+  set load  [sta::max_capacitance_violation_count]
+  utl::info FLW 9401 [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d load misses" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew $load]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc ::eco_repair {} {
+  remove_fillers
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper
+  detailed_placement
+
+  # Nets whose cells changed or moved lose their wires and are routed again
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 9403 "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  ::eco_extract
+  ::eco_misses
+}
+
+::eco_extract
+if {[::eco_misses]} {
+  ::eco_repair
+} else {
+  utl::info FLW 9402 "eco: nothing to repair"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
