@@ -7,15 +7,15 @@ arf_bank,bench_steady_end_ns,3865
 arf_bank,bench_steady_start_ns,779
 arf_bank,bench_writeback_port_latency_cycles,11
 arf_bank,bench_writeback_rows_per_kcycle,500
-arf_bank,cell_area_um2,2467.58
+arf_bank,cell_area_um2,2468.83
 arf_bank,core_area_um2,11106.5
 arf_bank,die_area_um2,11186.9
 arf_bank,excepted_endpoints,0
 arf_bank,exceptions,4
-arf_bank,hold_slack_ns,0.008298
+arf_bank,hold_slack_ns,0.008069
 arf_bank,period_ns,1
-arf_bank,power_mw,118.996
-arf_bank,setup_slack_ns,0.029867
+arf_bank,power_mw,119.026
+arf_bank,setup_slack_ns,0.028416
 arf_bank,synth_cells,15293
 arf_bank,timed_endpoints,15658
-arf_bank,wire_length_um,153757
+arf_bank,wire_length_um,152745

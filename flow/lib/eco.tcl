@@ -5,7 +5,7 @@
 # The round reads the routed database with extracted parasitics at both
 # corners and repairs what the placement estimate missed: setup, hold, slew
 # and load. Changed cells are legalized, their nets rerouted, and the
-# fillers put back. Without a miss the database passes through unchanged.
+# fillers put back. Without a miss the routed files pass through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) $::env(ECO_SDC)
@@ -86,6 +86,9 @@ proc ::eco_repair {} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 
+  # Extraction drops the router's patches, so the database is written first
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   ::eco_extract
   ::eco_misses
 }
@@ -94,8 +97,9 @@ proc ::eco_repair {} {
 if {[::eco_misses]} {
   ::eco_repair
 } else {
+  # The routed files pass on untouched, since this session's database has
+  # lost the router's patches to the extraction
   utl::info FLW 9402 "eco: nothing to repair"
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_ODB) $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_SDC) $::env(RESULTS_DIR)/5_4_eco.sdc
 }
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
