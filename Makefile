@@ -23,7 +23,7 @@ CHECKS  = build/$(1)/checks
 TIMED   = env time -f %e -o
 
 .PHONY: all bank top ci ci-flow ci-flow-bad ci-early ci-bench check-floorplan \
-        check-floorplan-bad signoff-try early images clean-bank clean-top FORCE
+        check-floorplan-bad signoff-try early images images-final clean-bank clean-top FORCE
 
 all: top
 
@@ -291,6 +291,14 @@ images: $(call STAMP,arf_bank)/place.done $(call STAMP,geoduck_arf)/place.done
 	  $(call ORFS,$$level) run RUN_SCRIPT=flow/lib/image.tcl RUN_LOG_NAME_STEM=3_image \
 	    IMAGE_ODB=build/$$level/results/asap7/$$level/base/3_place.odb \
 	    IMAGE_FILE=runs/$$level.placed.png > build/$$level/image.log 2>&1 || exit 1; \
+	done
+
+# Pictures of the routed levels, committed under runs/
+images-final: $(call STAMP,arf_bank)/finish.done $(call STAMP,geoduck_arf)/finish.done
+	for level in arf_bank geoduck_arf; do \
+	  $(call ORFS,$$level) run RUN_SCRIPT=flow/lib/image.tcl RUN_LOG_NAME_STEM=6_image \
+	    IMAGE_ODB=build/$$level/results/asap7/$$level/base/6_final.odb \
+	    IMAGE_FILE=runs/$$level.routed.png > build/$$level/image_final.log 2>&1 || exit 1; \
 	done
 
 clean-bank:

@@ -179,9 +179,25 @@ held at 0 while ``scan_en`` is 0, or the specification takes the scan
 outputs out of the rule. A netlist run takes about 20 s and the bad case
 about 55 s.
 
-6 Not Run
+6 Scan Shift
+============
+
+``make check-scan`` traces each chain of both final netlists from its
+``scan_in`` to its ``scan_out``, through the banks at the top, and then
+shifts a random pattern of twice the chain's length plus 32 bits through it
+in Icarus with ``scan_en`` and ``test_mode`` at 1. A chain passes when the
+pattern comes out after exactly the traced number of registers, with the
+traced polarity (``SDFHx*`` cells have only an inverted output). The cells
+are the kit's models with their timing removed, so the run checks order,
+polarity and clock domain, not scan timing, which sign-off times in the
+shift mode. ``make check-scan-bad`` breaks one scan input and one scan
+enable in a copy of the bank netlist and passes only if both chains fail.
+
+7 Not Run
 =========
 
-Gate-level simulation of the netlists, the scan shift simulation and the
-idle-power measurement wait for the first full pass, and so does the
-four-state reset simulation of the top's final netlist.
+No test pattern generation or fault simulation has been run on the scan
+chains, so the scan check shows that the chains shift, not what faults they
+reach. The idle-power check propagates activity without glitches. Results
+of the own checks on the final layout are given in the run record, with the
+run that made them.

@@ -34,6 +34,8 @@ G2   geoduck_arf  5_1_grt       +13.6    0        +10.0     stopped   none  not 
 G3   geoduck_arf  5_1_grt       +14.4    0        +10.7     stopped   none  not read  top_pin_access.rst
 G4   geoduck_arf  5_1_grt       not read not read not read  stopped   none  not read  top_pin_access.rst
 G5   geoduck_arf  5_1_grt       +23.5    0        +10.4     stopped   none  not read  top_pin_access.rst
+R3   arf_bank     5_2_route     not read not read not read  0         2     not read  top_pin_access.rst
+R4   arf_bank     6_final       +28.4    0        +8.1      0         0     50.3      bank_routed.rst (S4, S5)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of

@@ -63,4 +63,25 @@ Sign-off checks failed          3              1 (record)
 =============================== ============== ==============
 
 The one failure left in S2 is the record check, which needs a first run
-with ``--record``; run S3 made it.
+with ``--record``; run S3 made it and gave SIGNOFF PASS.
+
+4 Third and fourth passes
+=========================
+
+The bank's ports then moved to M3 alone for the top's pin access
+(``top_pin_access.rst``). Routing R3, with one pin per track, stopped with
+two M3 shorts between neighbouring pins, and R4 places them two tracks apart
+over 80 um. R4 also went through the new ECO stage, whose first version
+wrote the database after extraction. Sign-off run S4 on it failed routing,
+DRC and LVS::
+
+    FAIL  routing  rules/Corner_Spacing/M3: 1038 in .../routing/violations.txt
+    FAIL  drc      gds/wires: 1 wires, vias or pins of the database are missing from the GDS
+
+Extraction drops the detailed router's patches, so the ECO stage now passes
+the routed files on untouched when it finds nothing to repair. Run S5
+(``--record``) on the same routing gave SIGNOFF PASS: setup +28.4 ps at SS,
+hold +8.1 ps at FF, IR 0.487%, utilization 50.3%, clock skew 50 ps, port
+register skew 32 ps, no DRC or router marker. The own clock slew check read
+48.5 ps at most at SS against 60 ps, and the scan shift simulation passed
+all four chains (661 and 662 registers).

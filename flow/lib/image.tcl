@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : picture of a placed level
+# image.tcl : picture of a placed or routed level
 # ============================================================================
 
 # Display controls work only in the GUI, which writes no image offscreen.
