@@ -486,16 +486,19 @@ The die is a rectangle of 310.08 um by 258.66 um (1.20:1). A bank sits in
 each corner, and a band about 108 um high runs across the middle. The outline
 follows from the bank size, as given in the following table.
 
-============ ===================================== ==========
-Dimension    Sum (um)                              Total (um)
-============ ===================================== ==========
-Width        149.04 (bank) + 12 + 149.04 (bank)    310.08
-Height       75.06 (bank) + 108.54 (band) + 75.06  258.66
-============ ===================================== ==========
+============ ==================================================== ==========
+Dimension    Sum (um)                                             Total (um)
+============ ==================================================== ==========
+Width        1.08 + 149.04 (bank) + 9.81 + 149.04 (bank) + 1.11   310.08
+Height       75.06 (bank) + 108.54 (band) + 75.06                 258.66
+============ ==================================================== ==========
 
-The two bank columns are 11.97 um apart, and that plain channel is the only
-one, inside the limit of 12 um. The east banks stand 18 nm inside the core's
-east edge, where their mirrored M3 pins fall on the top's M3 tracks. The band must hold the two staging buffers, which
+The core runs from x 1.08 to 309.00 and y 0.27 to 258.39. Its west and east
+edges stand inside the die so that the core grid's straps end short of the
+port pins. The two bank columns are 9.81 um apart, and that plain channel is
+the only one, inside the limit of 12 um. The east banks stand up to 36 nm
+inside the core's east edge (at x 159.93), where their mirrored M3 pins fall
+on the top's M3 tracks. The band must hold the two staging buffers, which
 stand one above the other (93.6 um) at its east end. The plan's bank was 79 um
 high for 24,000 cells. The first synthesis gave about 15,300 cells, so the
 bank's port strip was cut at trial placement to keep the bank near its
@@ -561,7 +564,7 @@ Pins                Count  Span                 Tracks     Use
 Bank port edge      1,056  80 um, M3            2,222      48%
 Top west edge       1,064  100 um, M4 and M6    3,645      29%
 Top east edge       287    100 um, M4 and M6    3,645      8%
-Top north edge      127    12 um, M5 and M7     437        29%
+Top north edge      127    9.2 um, M5 and M7    336        38%
 =================== ====== ==================== ========== ========
 
 The pitches are 36 nm on M3, 48 nm on M4 and M5, and 64 nm on M6 and M7.

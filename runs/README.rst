@@ -36,6 +36,7 @@ G4   geoduck_arf  5_1_grt       not read not read not read  stopped   none  not 
 G5   geoduck_arf  5_1_grt       +23.5    0        +10.4     stopped   none  not read  top_pin_access.rst
 R3   arf_bank     5_2_route     not read not read not read  0         2     not read  top_pin_access.rst
 R4   arf_bank     6_final       +28.4    0        +8.1      0         0     50.3      bank_routed.rst (S4, S5)
+R5   geoduck_arf  5_2_route     +14.4    0        +10.7     0         37    not read  top_routing.rst
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -59,7 +60,17 @@ Record                           Subject
 ``bounds_compare.rst``           the bounds compares moved off the port inputs
 ``bank_cts_trial.rst``           the stock clock tree step on the bank, and what
                                  the project's clock step must do instead
+``bank_clock_tree.rst``          the project's clock step on the bank, runs C1
+                                 to C4
+``bank_routed.rst``              the bank's routing and sign-off runs R1 to R4,
+                                 S1 to S5
+``top_pin_access.rst``           the mirrored banks' pin access, and the bank's
+                                 ports moved to M3 alone
+``top_routing.rst``              the top's first detailed routing, R5
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
-placed levels of P2 and P5. They are written by ``make images``.
+placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
+the routed bank of R4 (``make images-final``). The sign-off runs' figures
+that the record check compares with are in ``signoff.csv``, written by
+``signoff run --record``.

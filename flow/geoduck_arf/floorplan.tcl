@@ -52,7 +52,7 @@ set band_top    [expr {$core_top - $bank_height}]
 # Plain channels
 # ----------------------------------------------------------------------------
 
-# The 12 um between the bank columns carries wires only
+# The plain channel between the bank columns carries wires only
 set channel_left  [expr {$core_left + $bank_width}]
 set channel_right [expr {$core_right - $bank_width}]
 ::floorplan::hard_blockage $channel_left $band_top $channel_right $core_top
@@ -64,13 +64,17 @@ set channel_right [expr {$core_right - $bank_width}]
 
 # Both stand at the east end of the band, one above the other, pins west
 # toward the converters. The strip east of them keeps 16.2 um of rows for
-# the row output registers.
+# the row output registers. A 0.96 um gap between them keeps the upper
+# buffer's lowest pin clear of the lower one's obstruction (an M4 spacing
+# marker when they abutted, run R5).
 set east_strip_um 16.2
+set ram_gap_um    0.96
 
 foreach ram [::floorplan::insts_of fakeram7_64x256] {
   set buffer [::floorplan::index_of $ram g_buffer]
   lassign [::floorplan::size $ram] ram_width ram_height
   set x [::floorplan::snap [expr {$core_right - $east_strip_um - $ram_width}] 0.054]
-  set stack_bottom [::floorplan::snap [expr {($band_bottom + $band_top) / 2.0 - $ram_height}] 0.048]
-  ::floorplan::place $ram $x [expr {$stack_bottom + $buffer * $ram_height}] R0
+  set stack_bottom [::floorplan::snap \
+    [expr {($band_bottom + $band_top - $ram_gap_um) / 2.0 - $ram_height}] 0.048]
+  ::floorplan::place $ram $x [expr {$stack_bottom + $buffer * ($ram_height + $ram_gap_um)}] R0
 }

@@ -14,8 +14,8 @@ set bank_width  [ord::dbu_to_microns [[[$block findInst u_bank0] getMaster] getW
 set core [$block getCoreArea]
 set band_bottom [expr {[ord::dbu_to_microns [$core yMin]] + $bank_height + 2.0}]
 set band_top    [expr {[ord::dbu_to_microns [$core yMax]] - $bank_height - 2.0}]
-set channel_left  [expr {$bank_width + 0.5}]
-set channel_right [expr {[ord::dbu_to_microns [$die xMax]] - $bank_width - 0.5}]
+set channel_left  [expr {[ord::dbu_to_microns [$core xMin]] + $bank_width + 0.3}]
+set channel_right [expr {[ord::dbu_to_microns [$core xMax]] - $bank_width - 0.3}]
 
 set accumulate {}
 set writeback  {}

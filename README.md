@@ -14,58 +14,86 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 The top level after placement (run P5): the four banks as hardened blocks in
 the corners, the band across the middle, the two staging buffers at its east
-end.
+end. The routed bank (run R4) is in `runs/arf_bank.routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized with scan flops
-and clock gates and placed on the planned floorplan. Clock trees, routing,
-GDS and the full `signoff run` have not been run yet. The figures below come
-from commit `0c66b8b` (mutants from `506b089`, the latency check from
-`d360ea9`) and the runs named in the run record under `runs/`, which lists
-every run. The bank's RTL and flow have not changed since its run
-P2.
+The design is **not signed off**. The bank partition is: `signoff run` on
+its routed layout (run S5, flow of commit `f44c78e`) gives **SIGNOFF PASS**
+with all 27 checks that apply, and the own clock slew and scan shift checks
+pass on it. The top is not yet routed clean: its first detailed routing (run
+R5) ended with 37 spacing markers at the west port pins and between the two
+staging buffers, and run R6 with both fixes (this commit's floorplan) is in
+progress. The top's `signoff run`, flat timing across both levels, and the
+idle-power, scan, SLVT and utilization checks of the final top have not been
+run yet. Figures below name their run; runs and commits are listed in
+`runs/README.rst`.
+
+RTL freeze: the RTL is frozen at commit `0c66b8b`, the last commit that
+changed `rtl/`. From here an RTL change needs a reason from a report, a
+review or a failing test, written in its commit. The outlines are:
+
+| Level | Die (um) | Core (um) |
+|---|---|---|
+| `arf_bank` | 149.04 x 75.06 | 149.04 x 74.52, from (0, 0.27) |
+| `geoduck_arf` | 310.08 x 258.66 | 310.08 x 258.12, from (0, 0.27) |
+
+The targets against the measured results are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, bank, placed | within about 5% of 1.000 ns | +162.7 ps, TNS 0 | P2 |
-| Setup at SS, top, placed | within about 5% of 1.000 ns | +42.8 ps, TNS 0 | P5 |
-| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` |
-| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench `+test=workload` |
-| Writeback rows per 1,000 cycles | at least 500 | 500 | bench `+test=workload` |
+| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +28.4 ps, TNS 0 | S5 |
+| Hold at FF, bank, extracted | slack >= 0 | +8.1 ps | S5 |
+| Setup and hold, top | slack >= 0 | +14.4 ps and +10.7 ps at the clock tree, placement parasitics; not routed clean | R5 |
+| Flat timing across both levels | slack >= 0 | not run (needs the routed top) | |
+| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S5 |
+| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S5 |
+| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S5 |
 | Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` |
-| SLVT share of cells | at most 32% | bank 25.4%, top 7.8% (placed, taps counted) | P2, P5 |
-| Bank utilization | 52% final | 47.2% placed, before the clock tree | P2 |
-| Plain channel between banks | at most 12 um | 11.99 um | P5 |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (13 of 20 by the top-level bench alone) | `signoff --only mutants` |
-| Hold at FF, IR drop, DRC, LVS, idle power | see the requirements | not run | |
+| SLVT share of cells | at most 32% | bank 23.5% (routed); top 8.8% (placed estimate, commit `a650f4a`) | R4 |
+| Bank utilization | 52% | 50.3% | S5 |
+| Plain channel between banks | at most 12 um | 9.81 um | R6 floorplan |
+| Static IR drop, bank share | 0.75% | 0.487% | S5 |
+| Static IR drop, top share | 2.25% | not run | |
+| Clock slew at SS, bank (own check, SDC limit) | 60 ps | 48.5 ps | R4 |
+| Idle power over full load | at most 15% | 1.7% (placed estimate, commit `a650f4a`); final not run | |
+| DRC, bank | no marker | 0 | S5 |
+| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S5, CI |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | S5 |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI |
 
 Memory figures rest on typical-only views and are estimates.
 
 Open:
 
-- Clock tree, routing, extraction, GDS and the hand-off views (LEF, Liberty,
-  netlist, SPEF, SDC) of both levels; the full `signoff run` of both levels.
-- Flat timing across both levels, the scan shift simulation, the idle-power,
-  SLVT and channel scripts on the final layout; the four-state reset
-  simulation on the netlists (it runs on the RTL now).
-- Coverage passes its bar on the RTL but is not yet part of CI.
+- The top's routing, finish and `signoff run`, and with them flat timing,
+  the top's IR drop against its 2.25% share, and the own checks on the final
+  top (scan shift, idle power, SLVT, utilization, clock slew).
+- The four-state reset simulation of the netlists leaves seven scan outputs
+  unknown in functional mode, because those chains end on registers without
+  reset (listed in `signoff/pending`, Geoduck-ARF Verification Notes,
+  section 5).
+- The bank's clock step adds about 2,800 hold buffers at the port and scan
+  inputs, because the port registers of the gated branches are clocked up
+  to 50 ps after the mean arrival that the zero minimum input delay counts
+  from (`runs/bank_clock_tree.rst`).
 - The bank's control mutants reach their bar only with the bank-level
   testbench, which does not count at a release.
-- The clock and ECO files of each level; the stock clock tree step fails on
-  the bank (run T1).
-- Three mutants survive that change no output the interface specification
-  defines (Geoduck-ARF Verification Notes, section 3).
+- Three mutants of the top draw survive that change no output the
+  interface specification defines (Geoduck-ARF Verification Notes,
+  section 3).
+- The locked planned sizes are twice the requirements' estimates
+  (`signoff/pending`).
 
 ## Use
 
 The tools are those of the machine image: Yosys with `read_slang`, Verilator,
-OpenROAD and OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), and
-the sign-off command `signoff`, which is the project's sign-off. The platform
-is read in place and nothing of it is copied.
+Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
+(`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
+sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 10 to 11 minutes from a clean clone at 8 threads):
+Test command (what `.ci/run` calls; about 11 minutes from a clean clone at 6
+to 8 threads):
 
     make ci
 
@@ -73,13 +101,20 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bank`, `make top` | a level from RTL through placement and its placed reports |
-| `make images` | the layout pictures of both placed levels |
+| `make bank`, `make top` | a level from RTL to GDS; the bank also writes its LEF and Liberty views, one corner a session |
+| `make signoff` | both levels to GDS, `signoff run` on each, and every own check below; fails at the end if any step failed |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | the placed designs against the floorplan and scan targets |
 | `make check-latency` | the writeback latency at the staging write, by an own simulation |
-| `make check-xprop` | the four-state reset simulation of the RTL in Icarus |
+| `make check-xprop`, `check-xprop-netlist` | the four-state reset simulation of the RTL and of the final netlists |
+| `make check-scan` | a scan shift simulation through every chain of both final netlists |
+| `make flat-timing` | both levels timed flat with their SPEF (banks by `read_spef -path`), both modes, setup at SS, hold at SS and FF |
+| `make check-clock-slew` | the slew at every clock tree pin against the SDC's clock-path limit, every corner and mode |
+| `make check-idle-power`, `check-vt-share`, `check-utilization` | idle against full-load standard-cell power, SLVT share, bank utilization and plain channels |
+| `make bump-sources` | regenerates the bump feed points in `signoff/geoduck_arf.bumps.toml` |
 
+Each own check has a `-bad` target that feeds it a bad input from
+`tests/cases/` and passes only if the check fails for the expected reason.
 A stage reruns when the content of its inputs changes. `build/` holds every
 result and may be a link to a cache folder.
 
@@ -89,11 +124,11 @@ result and may be a link to a cache folder.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | behavioral models of the three SRAM macros |
-| `tb/` | reference model and self-checking top-level testbench |
+| `tb/` | reference model and self-checking testbenches |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow library and per-level settings, floorplan, pins and power grid |
+| `flow/` | flow library (clock, ECO, scan, views) and per-level settings, floorplan, pins, power grid, clock and finish files |
 | `scripts/` | own checks |
-| `signoff/`, `designs/` | sign-off configuration and limits |
-| `doc/` | specification, interface specification, integration notes, design review |
-| `runs/` | run table and records |
-| `tests/cases/` | bad inputs that the own checks must reject |
+| `signoff/`, `designs/` | sign-off configuration, limits, pending items and bump feed points |
+| `doc/` | specification, interface specification, integration notes, design review, verification notes |
+| `runs/` | run table, run records, sign-off record |
+| `tests/` | own check benches and the bad inputs in `tests/cases/` |
