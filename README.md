@@ -36,7 +36,7 @@ review or a failing test, written in its commit. The outlines are:
 | Level | Die (um) | Core (um) |
 |---|---|---|
 | `arf_bank` | 149.04 x 75.06 | 149.04 x 74.52, from (0, 0.27) |
-| `geoduck_arf` | 310.08 x 258.66 | 310.08 x 258.12, from (0, 0.27) |
+| `geoduck_arf` | 310.08 x 258.66 | 307.92 x 258.12, from (1.08, 0.27) |
 
 The targets against the measured results are given in the following table.
 
