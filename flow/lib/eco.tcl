@@ -81,8 +81,8 @@ proc ::eco_repair {} {
   utl::info FLW 9403 "eco: [dict size $touched] nets to route again"
   global_route -end_incremental
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  # The routing layers are the platform's fastroute settings read above
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
 
