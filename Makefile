@@ -110,10 +110,17 @@ $(call STAMP,$(1))/eco.key: $(call STAMP,$(1))/route.key FORCE
 
 $(call STAMP,$(1))/eco.done: $(call STAMP,$(1))/eco.key $(call STAMP,$(1))/route.done
 	@echo "== $(1): ECO round on the routed database"
-	$(TIMED) $$@.seconds $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check ECO_STEP=check \
 	  ECO_ODB=5_3_routed.odb ECO_SDC=5_3_routed.sdc > build/$(1)/eco.log 2>&1
-	cp $(call RESULTS,$(1))/5_4_eco.odb $(call RESULTS,$(1))/5_route.odb
-	cp $(call RESULTS,$(1))/5_4_eco.sdc $(call RESULTS,$(1))/5_route.sdc
+	if [ "$$$$(cat $(call RESULTS,$(1))/5_4_eco.misses)" = 1 ]; then \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair \
+	    ECO_ODB=5_3_routed.odb ECO_SDC=5_3_routed.sdc >> build/$(1)/eco.log 2>&1; \
+	  cp $(call RESULTS,$(1))/5_4_eco.odb $(call RESULTS,$(1))/5_route.odb; \
+	  cp $(call RESULTS,$(1))/5_4_eco.sdc $(call RESULTS,$(1))/5_route.sdc; \
+	else \
+	  cp $(call RESULTS,$(1))/5_3_routed.odb $(call RESULTS,$(1))/5_route.odb; \
+	  cp $(call RESULTS,$(1))/5_3_routed.sdc $(call RESULTS,$(1))/5_route.sdc; \
+	fi
 	@touch $$@
 
 $(call STAMP,$(1))/finish.key: $(call STAMP,$(1))/eco.key FORCE

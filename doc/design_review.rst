@@ -18,8 +18,13 @@ from a second review of the specification.
 ==========
 
 Section numbers refer to the Geoduck-ARF Specification. Rows R1 to R8, R10,
-R11 and S1 to S3 are covered by runs that exist now, R11's four-state reset
-simulation on the RTL only. R9 waits for the first full pass of the flow. The findings are listed in the following table.
+R11 and S1 to S3 are covered by runs that exist now. R1 and R3 are closed by
+the latency script (8 cycles for every bank, counts 1 and 64, both modes)
+and by the sign-off bench on both routed levels (500 rows per 1,000 cycles
+with four converters). R9 is open: the top's sign-off IR run with the bumps
+and the macro power measured 6.20% against the 2.25% share, so the top's
+grid still misses its target. The findings are listed in the following
+table.
 
 ==== ========================================== ======== ========================================== ==================================
 Row  Failing case                               Severity Fix                                        Covered by
@@ -70,8 +75,8 @@ R8   The staging buffers also have only a       medium   A 10% derate on all thr
      derated, so the constraints failed the              estimates (section 4).
      sign-off derate rule on the buffers.
 
-R9   The macro rows draw about 3 W/mm2. An      medium   Bumps modelled as pad-shaped source        top IR run with macro power, first
-     estimate scaled from measured grids put             points, denser M8 and M9 straps over the   full pass
+R9   The macro rows draw about 3 W/mm2. An      medium   Bumps modelled as pad-shaped source        top IR run with macro power (run
+     estimate scaled from measured grids put             points, denser M8 and M9 straps over the   S6: 6.20%, open)
      the top's drop near 2.6% against a share            macro rows, and the shares re-split to
      of 2.0%, with the bank's own drop near              0.75% in the bank and 2.25% at the top
      0.2%.                                               (section 8).

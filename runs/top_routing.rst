@@ -1,6 +1,6 @@
-======================
-Top Routing, First Run
-======================
+==============================
+Top Routing and First Sign-off
+==============================
 
 1 Run
 =====
@@ -35,3 +35,56 @@ two staging buffers abutted, and the upper one's lowest pin lay within the
 spacing of the lower one's obstruction; they now stand 0.96 um apart. Run
 R6 has both fixes, and the bump feed points were written again from its
 grid, whose straps moved with the core.
+
+3 Second run and sign-off
+=========================
+
+Run R6 has both fixes. Detailed routing fell from 14,672 markers to none.
+The ECO round found +25.2 ps setup, +2.3 ps hold and 68 slew misses on the
+extracted layout, repaired them and then crashed in detailed routing::
+
+    Error: checkConnectivity break, net wbrow_valid
+    make[1]: *** [/opt/orfs/flow/Makefile:839: run] Error 139
+
+Its extraction had run in the same session and left wires that detailed
+routing could no longer read (1,622 broken nets). The round now checks in
+one session and repairs in a second one on a fresh copy of the database,
+with the first one's SPEF. The finish stage and the sign-off run S6 were
+made on the routed database without the ECO. S6 gave SIGNOFF FAIL with 23
+checks passed; the following table gives its main figures.
+
+================================ ================================
+Figure                           S6
+================================ ================================
+Setup slack, func, SS            +35.6 ps
+Hold slack, func, FF             +0.7 ps
+Hold slack, shift, SS and FF     -3.3 ps and -2.3 ps (9 endpoints)
+Slew over Liberty's limit, SS    60 pins, worst 375.5 ps
+Static IR drop, VDD and VSS      4.55% and 6.20% (share 2.25%)
+DRC, LVS, routing                passed
+Clock skew, port register skew   87 ps, 40 ps
+Utilization                      65.4%
+Cells as placed, all levels      101,916 (own count), 30,016 top
+================================ ================================
+
+The failing checks are listed in ``signoff/pending`` with their figures:
+IR, the shift-mode hold and the slews (which the ECO round repairs), the
+unused APB bits that need ``[[allow]]`` entries, a reset crossing entry,
+and a comparison with the RTL that differs on two registers and two bank
+inputs. The own checks on R6 and the R4 bank gave the following results.
+
+================================ =========================================
+Check                            Result
+================================ =========================================
+Flat timing                      func setup at SS -25.1 ps (7 paths into
+                                 u_bank3), shift hold at FF -1.0 ps (one
+                                 path), all else met
+Clock slew, top                  95.9 ps at SS on the clock port's net,
+                                 against 60 ps
+Scan shift                       all 24 chains pass
+SLVT share                       bank 23.5%, top 8.3%, whole 19.0%
+Utilization and channel          bank 50.3%, plain channel 9.81 um
+Four-state reset, netlists       nine scan outputs unknown
+Idle power                       10.5% of full load (5.67 of 53.83 mW,
+                                 standard cells)
+================================ =========================================

@@ -117,3 +117,6 @@ export MIN_CLK_ROUTING_LAYER   = M4
 # metal density rules, so no metal fill is drawn.
 export USE_FILL             = 0
 export PRE_FINAL_REPORT_TCL = flow/geoduck_arf/finish.tcl
+
+# The routed bank's layout goes into the top's GDS
+export ADDITIONAL_GDS       = build/arf_bank/results/asap7/arf_bank/base/6_final.gds

@@ -6,6 +6,10 @@
 # corners and repairs what the placement estimate missed: setup, hold, slew
 # and load. Changed cells are legalized, their nets rerouted, and the
 # fillers put back. Without a miss the routed files pass through unchanged.
+# ECO_STEP check extracts and writes the verdict, ECO_STEP repair works on a
+# fresh copy of the database with that extraction's SPEF, since extraction
+# drops the router's patches and leaves wires that detailed routing can no
+# longer read (checkConnectivity breaks and a crash on the top).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) $::env(ECO_SDC)
@@ -25,10 +29,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 proc ::eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  write_spef $spef
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  ::eco_read_spef
+}
+
+proc ::eco_read_spef {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
   }
 }
 
@@ -86,20 +93,22 @@ proc ::eco_repair {} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 
-  # Extraction drops the router's patches, so the database is written first
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-  ::eco_extract
-  ::eco_misses
 }
 
-::eco_extract
-if {[::eco_misses]} {
-  ::eco_repair
+set verdict $::env(RESULTS_DIR)/5_4_eco.misses
+if {$::env(ECO_STEP) eq "check"} {
+  ::eco_extract
+  set misses [::eco_misses]
+  if {!$misses} {
+    utl::info FLW 9402 "eco: nothing to repair"
+  }
+  set channel [open $verdict w]
+  puts $channel $misses
+  close $channel
 } else {
-  # The routed files pass on untouched, since this session's database has
-  # lost the router's patches to the extraction
-  utl::info FLW 9402 "eco: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/$::env(ECO_ODB) $::env(RESULTS_DIR)/5_4_eco.odb
-  file copy -force $::env(RESULTS_DIR)/$::env(ECO_SDC) $::env(RESULTS_DIR)/5_4_eco.sdc
+  ::eco_read_spef
+  ::eco_misses
+  ::eco_repair
 }

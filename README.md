@@ -10,24 +10,30 @@ FP32 or saturates them to INT32, and sends 256-bit rows to the general register
 file on the east edge. An APB port on its own 100 MHz clock holds the region
 bounds, the rounding mode, the fixed-point scale and the clear commands.
 
-<img src="runs/geoduck_arf.placed.png" width="420" alt="Top level, placed">
+<img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The top level after placement (run P5): the four banks as hardened blocks in
-the corners, the band across the middle, the two staging buffers at its east
-end. The routed bank (run R4) is in `runs/arf_bank.routed.png`.
+The routed top level (run R6): the four banks as hardened blocks in the
+corners, the band across the middle with the accumulate ports on the west
+edge, the two staging buffers at its east end, and the APB, clock and scan
+pins in the north channel. The routed bank (run R4) is in
+`runs/arf_bank.routed.png`.
 
 ## Status
 
-The design is **not signed off**. The bank partition is: `signoff run` on
-its routed layout (run S5, flow of commit `f44c78e`) gives **SIGNOFF PASS**
-with all 27 checks that apply, and the own clock slew and scan shift checks
-pass on it. The top is not yet routed clean: its first detailed routing (run
-R5) ended with 37 spacing markers at the west port pins and between the two
-staging buffers, and run R6 with both fixes (this commit's floorplan) is in
-progress. The top's `signoff run`, flat timing across both levels, and the
-idle-power, scan, SLVT and utilization checks of the final top have not been
-run yet. Figures below name their run; runs and commits are listed in
-`runs/README.rst`.
+The design is **not signed off**. Both levels are built to GDS by
+`make top` and were run through `signoff run`:
+
+- The bank partition gives **SIGNOFF PASS** with all 27 checks that apply
+  (run S5, flow of commit `f44c78e`, the routed bank of run R4).
+- The top gives **SIGNOFF FAIL** with 23 checks passed (run S6, flow of
+  commit `dc7fd78` without the ECO round, routing R6). It fails static IR
+  drop, shift-mode hold by 3.3 ps, slew on 60 pins, two structure items,
+  one crossing entry and an RTL comparison; each stands in
+  `signoff/pending` with its figure. DRC, LVS, routing, setup, functional
+  hold, clocks and the bench pass.
+
+Figures below name their run; runs are listed in `runs/README.rst` and the
+sign-off runs' recorded figures in `runs/signoff.csv`.
 
 RTL freeze: the RTL is frozen at commit `0c66b8b`, the last commit that
 changed `rtl/`. From here an RTL change needs a reason from a report, a
@@ -44,44 +50,52 @@ The targets against the measured results are given in the following table.
 |---|---|---|---|
 | Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +28.4 ps, TNS 0 | S5 |
 | Hold at FF, bank, extracted | slack >= 0 | +8.1 ps | S5 |
-| Setup and hold, top | slack >= 0 | +14.4 ps and +10.7 ps at the clock tree, placement parasitics; not routed clean | R5 |
-| Flat timing across both levels | slack >= 0 | not run (needs the routed top) | |
-| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S5 |
-| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S5 |
-| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S5 |
+| Setup at SS, top, extracted | slack >= 0 | +35.6 ps | S6 |
+| Hold at FF, top, extracted | slack >= 0 | +0.7 ps functional; -2.3 ps shift (SS -3.3 ps) | S6 |
+| Flat timing across both levels | slack >= 0 | setup at SS -25.1 ps into `u_bank3`; shift hold at FF -1.0 ps; the rest met | `make flat-timing` on R4 and R6 |
+| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S5 and S6 |
+| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S5 and S6 |
+| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S5 and S6 |
 | Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` |
-| SLVT share of cells | at most 32% | bank 23.5% (routed); top 8.8% (placed estimate, commit `a650f4a`) | R4 |
+| SLVT share of cells | at most 32% | bank 23.5%, top 8.3%, whole 19.0% | `make check-vt-share` on R4 and R6 |
 | Bank utilization | 52% | 50.3% | S5 |
-| Plain channel between banks | at most 12 um | 9.81 um | R6 floorplan |
+| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R6 |
 | Static IR drop, bank share | 0.75% | 0.487% | S5 |
-| Static IR drop, top share | 2.25% | not run | |
-| Clock slew at SS, bank (own check, SDC limit) | 60 ps | 48.5 ps | R4 |
-| Idle power over full load | at most 15% | 1.7% (placed estimate, commit `a650f4a`); final not run | |
-| DRC, bank | no marker | 0 | S5 |
-| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S5, CI |
+| Static IR drop, top share | 2.25% | 6.20% VSS, 4.55% VDD | S6 |
+| Clock slew at every tree pin, SDC limit | 60 ps | bank 48.5 ps; top 95.9 ps on the clock port's net | `make check-clock-slew` on R4 and R6 |
+| Idle power over full load | at most 15% | 10.5% (5.67 of 53.83 mW, standard cells) | `make check-idle-power` on R4 and R6 |
+| DRC, LVS | no marker | 0 at both levels, LVS passed | S5, S6 |
+| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R4 and R6 |
+| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S5, S6 |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | S5 |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | S6 |
+| Cells as placed, whole design | about 112,000 (estimate) | 101,916 without taps and fill | `make check-vt-share` on R4 and R6 |
 
 Memory figures rest on typical-only views and are estimates.
 
-Open:
+Open, in the order of the next work:
 
-- The top's routing, finish and `signoff run`, and with them flat timing,
-  the top's IR drop against its 2.25% share, and the own checks on the final
-  top (scan shift, idle power, SLVT, utilization, clock slew).
-- The four-state reset simulation of the netlists leaves seven scan outputs
+- The top's static IR drop (6.20% against its 2.25% share): the M7 to M9
+  straps, every 10.8 um, are too sparse for the banks' current (review row
+  R9 stays open).
+- The ECO round on the routed top, which repairs the shift-mode hold and the
+  slews: its first form crashed in detailed routing after an extraction in
+  the same session; the two-session form in this commit had not finished on
+  a copy of the top at the end of the session.
+- Flat setup into `u_bank3` (-25.1 ps), where the bank's input hold buffers
+  (up to 175 ps, from the zero minimum input delay of the bank's budget) add
+  to the top's long crossbar wires, and the top's clock slew on the port's
+  net, where the banks' clock buffers hang beside the port buffer.
+- `[[allow]]` entries for the unused APB bits, the reset crossing entry of
+  shift mode, and the RTL comparison of two registers and two bank inputs.
+- The four-state reset simulation of the netlists leaves nine scan outputs
   unknown in functional mode, because those chains end on registers without
-  reset (listed in `signoff/pending`, Geoduck-ARF Verification Notes,
-  section 5).
+  reset.
 - The bank's clock step adds about 2,800 hold buffers at the port and scan
-  inputs, because the port registers of the gated branches are clocked up
-  to 50 ps after the mean arrival that the zero minimum input delay counts
-  from (`runs/bank_clock_tree.rst`).
+  inputs (`runs/bank_clock_tree.rst`).
 - The bank's control mutants reach their bar only with the bank-level
-  testbench, which does not count at a release.
-- Three mutants of the top draw survive that change no output the
-  interface specification defines (Geoduck-ARF Verification Notes,
-  section 3).
+  testbench, which does not count at a release; three mutants of the top
+  draw survive that change no output the interface specification defines.
 - The locked planned sizes are twice the requirements' estimates
   (`signoff/pending`).
 
