@@ -68,7 +68,7 @@ Record                           Subject
 ``top_pin_access.rst``           the mirrored banks' pin access, and the bank's
                                  ports moved to M3 alone
 ``top_routing.rst``              the top's detailed routing R5 and R6, and its
-                                 first sign-off run S6
+                                 sign-off runs S6 and S7
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the

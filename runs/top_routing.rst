@@ -68,10 +68,14 @@ Cells as placed, all levels      101,916 (own count), 30,016 top
 ================================ ================================
 
 The failing checks are listed in ``signoff/pending`` with their figures:
-IR, the shift-mode hold and the slews (which the ECO round repairs), the
-unused APB bits that need ``[[allow]]`` entries, a reset crossing entry,
-and a comparison with the RTL that differs on two registers and two bank
-inputs. The own checks on R6 and the R4 bank gave the following results.
+IR, the shift-mode hold and the slews (which the ECO round repairs), and a
+comparison with the RTL that differs on two registers and two bank inputs.
+Two more failed on configuration: the unused APB bits (bit 15 and bits 31
+to 25 of the data buses, and ``paddr[1:0]``) needed ``[[allow]]`` entries,
+and a shift-mode crossing entry for the resets matched nothing, since the
+shift SDC times both resets as synchronous inputs. Run S7 (``--only
+structure,crossings``) passed both after the entries were added and the
+shift-mode one removed. The own checks on R6 and the R4 bank gave the following results.
 
 ================================ =========================================
 Check                            Result

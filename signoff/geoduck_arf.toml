@@ -70,6 +70,22 @@ gds  = "build/arf_bank/results/asap7/arf_bank/base/6_final.gds"
 lib  = { slow = "build/arf_bank/views/arf_bank_slow.lib", typical = "build/arf_bank/views/arf_bank_typical.lib", fast = "build/arf_bank/views/arf_bank_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Unused APB bits
+# ----------------------------------------------------------------------------
+
+# No register has a field in bit 15 or in bits 31 to 25, so those read 0
+# and their write data is ignored; the registers are word aligned
+[[allow]]
+what   = "constant_output"
+names  = ["prdata[15]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
+reason = "no register field lies in bit 15 or bits 31 to 25, which read 0 (Geoduck-ARF Interface Specification, section 6.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[15]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the registers are word aligned, so paddr[1:0] is ignored, and no register field lies in bit 15 or bits 31 to 25, whose write data is ignored (Geoduck-ARF Interface Specification, section 6.2)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -88,12 +104,6 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous resets, each into a two-stage reset synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the resets act directly in shift mode"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -27,10 +27,11 @@ The design is **not signed off**. Both levels are built to GDS by
   (run S5, flow of commit `f44c78e`, the routed bank of run R4).
 - The top gives **SIGNOFF FAIL** with 23 checks passed (run S6, flow of
   commit `dc7fd78` without the ECO round, routing R6). It fails static IR
-  drop, shift-mode hold by 3.3 ps, slew on 60 pins, two structure items,
-  one crossing entry and an RTL comparison; each stands in
-  `signoff/pending` with its figure. DRC, LVS, routing, setup, functional
-  hold, clocks and the bench pass.
+  drop, shift-mode hold by 3.3 ps, slew on 60 pins and an RTL comparison;
+  each stands in `signoff/pending` with its figure. DRC, LVS, routing,
+  setup, functional hold, clocks and the bench pass. The structure and
+  crossings checks, which failed in S6 on configuration entries, pass with
+  this commit's configuration (run S7, those two checks alone).
 
 Figures below name their run; runs are listed in `runs/README.rst` and the
 sign-off runs' recorded figures in `runs/signoff.csv`.
@@ -86,8 +87,9 @@ Open, in the order of the next work:
   (up to 175 ps, from the zero minimum input delay of the bank's budget) add
   to the top's long crossbar wires, and the top's clock slew on the port's
   net, where the banks' clock buffers hang beside the port buffer.
-- `[[allow]]` entries for the unused APB bits, the reset crossing entry of
-  shift mode, and the RTL comparison of two registers and two bank inputs.
+- The sign-off comparison with the RTL, which differs on two registers
+  (`u_clear_walker.walk_bank`, `u_apb_regs.u_core.acknowledge`) and two of
+  `u_bank0`'s inputs, and has not been examined.
 - The four-state reset simulation of the netlists leaves nine scan outputs
   unknown in functional mode, because those chains end on registers without
   reset.
