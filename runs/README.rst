@@ -38,6 +38,7 @@ R3   arf_bank     5_2_route     not read not read not read  0         2     not 
 R4   arf_bank     6_final       +28.4    0        +8.1      0         0     50.3      bank_routed.rst (S4, S5)
 R5   geoduck_arf  5_2_route     +14.4    0        +10.7     0         37    not read  top_routing.rst
 R6   geoduck_arf  6_final       +35.6    0        -3.3      0         0     65.4      top_routing.rst (S6)
+R7   geoduck_arf  6_final       +36.6    0        -0.4      0         0     65.4      top_routing.rst (S8)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -68,7 +69,7 @@ Record                           Subject
 ``top_pin_access.rst``           the mirrored banks' pin access, and the bank's
                                  ports moved to M3 alone
 ``top_routing.rst``              the top's detailed routing R5 and R6, and its
-                                 sign-off runs S6 and S7
+                                 sign-off runs S6 to S8
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the

@@ -92,3 +92,30 @@ Four-state reset, netlists       nine scan outputs unknown
 Idle power                       10.5% of full load (5.67 of 53.83 mW,
                                  standard cells)
 ================================ =========================================
+
+4 ECO round and third sign-off run
+==================================
+
+The two-session ECO round ran on a copy of R6's routed database (run R7):
+repair resized 18 cells and inserted 33 buffers for 147 slew misses and 189
+hold buffers for 176 endpoints, and detailed routing of the 806 touched nets
+ended with no marker. The finish stage and sign-off run S8 on it gave
+SIGNOFF OPEN with 25 checks passed, every failure on the pending list. The
+following table compares it with S6.
+
+================================ ================ ================
+Figure                           S6 (R6)          S8 (R7)
+================================ ================ ================
+Setup slack, func, SS            +35.6 ps         +36.6 ps
+Hold slack, func, FF             +0.7 ps          +3.9 ps
+Hold slack, shift, SS            -3.3 ps          +3.7 ps
+Hold slack, shift, FF            -2.3 ps (8)      -0.4 ps (1)
+Slew over 320 ps, SS             60 pins          6 pins
+Static IR drop, VSS              6.20%            6.20%
+DRC markers                      0                0
+================================ ================ ================
+
+Flat timing on R7 with the R4 bank still misses setup into ``u_bank3`` by
+25.1 ps and shift-mode hold at FF by 1.0 ps, with functional hold at FF at
++8.1 ps. The ECO round was run by hand in the stage's two sessions on a copy
+of the build; ``make top`` runs it as its ECO stage.

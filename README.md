@@ -12,7 +12,7 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R6): the four banks as hardened blocks in the
+The routed top level (run R6, before the ECO round): the four banks as hardened blocks in the
 corners, the band across the middle with the accumulate ports on the west
 edge, the two staging buffers at its east end, and the APB, clock and scan
 pins in the north channel. The routed bank (run R4) is in
@@ -25,13 +25,12 @@ The design is **not signed off**. Both levels are built to GDS by
 
 - The bank partition gives **SIGNOFF PASS** with all 27 checks that apply
   (run S5, flow of commit `f44c78e`, the routed bank of run R4).
-- The top gives **SIGNOFF FAIL** with 23 checks passed (run S6, flow of
-  commit `dc7fd78` without the ECO round, routing R6). It fails static IR
-  drop, shift-mode hold by 3.3 ps, slew on 60 pins and an RTL comparison;
-  each stands in `signoff/pending` with its figure. DRC, LVS, routing,
-  setup, functional hold, clocks and the bench pass. The structure and
-  crossings checks, which failed in S6 on configuration entries, pass with
-  this commit's configuration (run S7, those two checks alone).
+- The top gives **SIGNOFF OPEN** with 25 checks passed (run S8, flow of
+  commit `5e4fbc1`: routing R6 with the ECO round, run R7). Every failure
+  stands in `signoff/pending` with its figure: static IR drop (6.20%
+  against 2.25%), shift-mode hold by 0.4 ps at one endpoint, slew on 6
+  pins, and the comparison with the RTL. DRC, LVS, routing, setup,
+  functional hold, clocks, structure, crossings and the bench pass.
 
 Figures below name their run; runs are listed in `runs/README.rst` and the
 sign-off runs' recorded figures in `runs/signoff.csv`.
@@ -51,9 +50,9 @@ The targets against the measured results are given in the following table.
 |---|---|---|---|
 | Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +28.4 ps, TNS 0 | S5 |
 | Hold at FF, bank, extracted | slack >= 0 | +8.1 ps | S5 |
-| Setup at SS, top, extracted | slack >= 0 | +35.6 ps | S6 |
-| Hold at FF, top, extracted | slack >= 0 | +0.7 ps functional; -2.3 ps shift (SS -3.3 ps) | S6 |
-| Flat timing across both levels | slack >= 0 | setup at SS -25.1 ps into `u_bank3`; shift hold at FF -1.0 ps; the rest met | `make flat-timing` on R4 and R6 |
+| Setup at SS, top, extracted | slack >= 0 | +36.6 ps | S8 |
+| Hold at FF, top, extracted | slack >= 0 | +3.9 ps functional; -0.4 ps shift at one endpoint (SS +3.7 ps) | S8 |
+| Flat timing across both levels | slack >= 0 | setup at SS -25.1 ps into `u_bank3`; shift hold at FF -1.0 ps; functional hold at FF +8.1 ps | `make flat-timing` on R4 and R7 |
 | Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S5 and S6 |
 | Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S5 and S6 |
 | Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S5 and S6 |
@@ -62,10 +61,10 @@ The targets against the measured results are given in the following table.
 | Bank utilization | 52% | 50.3% | S5 |
 | Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R6 |
 | Static IR drop, bank share | 0.75% | 0.487% | S5 |
-| Static IR drop, top share | 2.25% | 6.20% VSS, 4.55% VDD | S6 |
+| Static IR drop, top share | 2.25% | 6.20% VSS, 4.55% VDD | S6, S8 |
 | Clock slew at every tree pin, SDC limit | 60 ps | bank 48.5 ps; top 95.9 ps on the clock port's net | `make check-clock-slew` on R4 and R6 |
 | Idle power over full load | at most 15% | 10.5% (5.67 of 53.83 mW, standard cells) | `make check-idle-power` on R4 and R6 |
-| DRC, LVS | no marker | 0 at both levels, LVS passed | S5, S6 |
+| DRC, LVS | no marker | 0 at both levels, LVS passed | S5, S8 |
 | Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R4 and R6 |
 | Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S5, S6 |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | S5 |
@@ -79,10 +78,10 @@ Open, in the order of the next work:
 - The top's static IR drop (6.20% against its 2.25% share): the M7 to M9
   straps, every 10.8 um, are too sparse for the banks' current (review row
   R9 stays open).
-- The ECO round on the routed top, which repairs the shift-mode hold and the
-  slews: its first form crashed in detailed routing after an extraction in
-  the same session; the two-session form in this commit had not finished on
-  a copy of the top at the end of the session.
+- The last shift-mode hold miss (0.4 ps) and six slews at the top, which
+  the ECO round (run R7) left after repairing the rest; the make flow's ECO
+  stage was run on a copy of the top's build for R7, not yet by `make top`
+  from the start.
 - Flat setup into `u_bank3` (-25.1 ps), where the bank's input hold buffers
   (up to 175 ps, from the zero minimum input delay of the bank's budget) add
   to the top's long crossbar wires, and the top's clock slew on the port's
