@@ -12,8 +12,8 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R6, before the ECO round): the four banks as hardened blocks in the
-corners, the band across the middle with the accumulate ports on the west
+The routed top level (run R6, before the ECO round): the four banks as
+hardened blocks in the corners, the band across the middle with the accumulate ports on the west
 edge, the two staging buffers at its east end, and the APB, clock and scan
 pins in the north channel. The routed bank (run R4) is in
 `runs/arf_bank.routed.png`.
@@ -25,8 +25,10 @@ The design is **not signed off**. Both levels are built to GDS by
 
 - The bank partition gives **SIGNOFF PASS** with all 27 checks that apply
   (run S5, flow of commit `f44c78e`, the routed bank of run R4).
-- The top gives **SIGNOFF OPEN** with 25 checks passed (run S8, flow of
-  commit `5e4fbc1`: routing R6 with the ECO round, run R7). Every failure
+- The top gives **SIGNOFF OPEN** with 25 checks passed (run S8, sign-off
+  configuration of commit `fcd6a4a`, on run R7: routing R6 of the flow of
+  commit `dc7fd78`, then the ECO stage of commit `5e4fbc1` run in its two
+  sessions by hand on a copy of the build). Every failure
   stands in `signoff/pending` with its figure: static IR drop (6.20%
   against 2.25%), shift-mode hold by 0.4 ps at one endpoint, slew on 6
   pins, and the comparison with the RTL. DRC, LVS, routing, setup,
