@@ -2,6 +2,7 @@
 # geoduck_arf.flow.sdc : top constraints for synthesis, placement and repair
 # ============================================================================
 
+set ::arf_flow_constraints 1
 source constraints/geoduck_arf.func.sdc
 
 # The flow leaves the scan and test enables free, so that repair buffers

@@ -86,5 +86,9 @@ set_input_delay {*}$bus  0 [get_ports presetn]
 # rst_n and presetn enter two-stage synchronizers in their own domains, so
 # each is bounded by one clk period, with no hold check
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
-# The resets are asynchronous, see the bound above
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# The resets are asynchronous, see the bound above. The flow's constraints
+# keep the hold check, since shift mode times rst_n into the synchronizer's
+# first stage with no exception, and repair must meet it there.
+if {![info exists ::arf_flow_constraints]} {
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}

@@ -39,6 +39,13 @@ estimate_parasitics -placement
 # Slew
 # ----------------------------------------------------------------------------
 
+# The bank_rst_n port register sat 87 um from its leaf buffer, at 63.9 ps
+# of clock slew (run S9)
+clock_tree::split_far_sinks 70 BUFx8_ASAP7_75t_L
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Placement parasitics read low against routed ones, so the tree is sized to
 # 50 ps against the SDC's 60
 clock_tree::upsize_slow_drivers 50

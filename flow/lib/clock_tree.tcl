@@ -342,13 +342,15 @@ proc ::clock_tree::attach_on_branch {pattern net name {clearance 0}} {
   return $count
 }
 
-# Route every clock net at twice the width and spacing on M4 to M6, where
-# the clock's wires run, so that their resistance and coupling halve
+# Route every clock net at twice the width on M4 to M6, where the clock's
+# wires run, so that their resistance halves. With twice the spacing too,
+# the top's detailed routing still had 260 markers after six passes (run
+# R11).
 proc ::clock_tree::widen_clock_nets {} {
   set block [ord::get_db_block]
   set rule  [$block findNonDefaultRule clock_wide]
   if {$rule eq "NULL"} {
-    create_ndr -name clock_wide -width {M4:M6 *2} -spacing {M4:M6 *2}
+    create_ndr -name clock_wide -width {M4:M6 *2}
     set rule [$block findNonDefaultRule clock_wide]
   }
   set count 0
@@ -359,6 +361,63 @@ proc ::clock_tree::widen_clock_nets {} {
     }
   }
   utl::info FLW 9209 "clock_tree: $count clock nets on clock_wide"
+}
+
+# Registers placed far from their leaf buffer, such as a port register in a
+# cluster of the free-running tree whose other registers sit in the control
+# strip, see a long wire and a slow edge. Those registers move behind a
+# buffer of their own, placed halfway along the wire, so that each half is
+# short.
+proc ::clock_tree::split_far_sinks {limit_um cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set limit  [ord::microns_to_dbu $limit_um]
+  set count  0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [driver_location $net] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+
+    set buffer [odb::dbInst_create $block $master clkfar_$count]
+    set output [odb::dbNet_create $block clkfar_${count}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 9214 [format "clock_tree: %d registers of %s behind clkfar_%d at (%.1f, %.1f)" \
+      [llength $far] [$net getName] $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  utl::info FLW 9215 "clock_tree: $count far register groups split off"
 }
 
 # Manhattan distance from the net's driver, or its port, to (x, y)
