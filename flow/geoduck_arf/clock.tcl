@@ -164,5 +164,7 @@ report_tns
 # ----------------------------------------------------------------------------
 
 # The routed row output tree read up to 72 ps against the placement's 50
-# (run R7), so the clock's wires are widened
-clock_tree::widen_clock_nets
+# (run R7). Without a wider rule, the global route of run R11 read over
+# 60 ps only on clock nets whose pins span 70 um or more: the row output
+# tree's upper level, two bank trunks and the clock port's net.
+clock_tree::widen_clock_nets 50

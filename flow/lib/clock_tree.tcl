@@ -342,25 +342,32 @@ proc ::clock_tree::attach_on_branch {pattern net name {clearance 0}} {
   return $count
 }
 
-# Route every clock net at twice the width on M4 to M6, where the clock's
-# wires run, so that their resistance halves. With twice the spacing too,
-# the top's detailed routing still had 260 markers after six passes (run
-# R11).
-proc ::clock_tree::widen_clock_nets {} {
+# Route the long clock nets, the trunks and upper tree levels, at twice the
+# width on M4 to M6, where the clock's wires run, so that their resistance
+# halves. Leaf nets are short and keep the default rule. With every clock
+# net on the wider rule, the top's detailed routing left 20,178 markers after
+# its first pass and about 7,150 at 80% of its second, where a top without
+# the rule had 5,250 (runs R11 and R13).
+proc ::clock_tree::widen_clock_nets {min_span_um} {
   set block [ord::get_db_block]
   set rule  [$block findNonDefaultRule clock_wide]
   if {$rule eq "NULL"} {
     create_ndr -name clock_wide -width {M4:M6 *2}
     set rule [$block findNonDefaultRule clock_wide]
   }
+  set min_span [ord::microns_to_dbu $min_span_um]
   set count 0
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] >= $min_span} {
       $net setNonDefaultRule $rule
       incr count
     }
   }
-  utl::info FLW 9209 "clock_tree: $count clock nets on clock_wide"
+  utl::info FLW 9209 "clock_tree: $count clock nets spanning $min_span_um um or more on clock_wide"
 }
 
 # Registers placed far from their leaf buffer, such as a port register in a
