@@ -158,13 +158,3 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# ----------------------------------------------------------------------------
-# Routing rule
-# ----------------------------------------------------------------------------
-
-# The routed row output tree read up to 72 ps against the placement's 50
-# (run R7). Without a wider rule, the global route of run R11 read over
-# 60 ps only on clock nets whose pins span 70 um or more: the row output
-# tree's upper level, two bank trunks and the clock port's net.
-clock_tree::widen_clock_nets 50
