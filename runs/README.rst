@@ -47,6 +47,10 @@ R8   arf_bank     6_final       +34.9    0        +2.8      0         0     50.3
 R9   geoduck_arf  6_final       -30.7    -109.6   -21.4     0         0     65.4      second_pass.rst (S10)
 R10  arf_bank     5_2_route     stopped  stopped  stopped   0         285   stopped   second_pass.rst
 R11  geoduck_arf  5_2_route     +15.8    0        +9.6      0         260   not read  second_pass.rst
+R12  arf_bank     6_final       +20.3    0        +1.9      0         0     50.3      third_pass.rst (S11, S12)
+R13  geoduck_arf  5_2_route     stopped  stopped  stopped   0         20178 stopped   third_pass.rst
+R14  arf_bank     6_final       +20.3    0        +1.9      0         0     50.3      third_pass.rst (S13)
+R15  geoduck_arf  5_2_route     +10.2    0        +12.0     0         53    stopped   third_pass.rst
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -55,9 +59,13 @@ adder kept through synthesis and the bank cut to 149.04 x 75.06 um. P3 and
 P4 are the top on the P2 bank's views, before and after the setup repair
 that follows detailed placement. P5 is the top after the bounds compares
 were moved off the port inputs. T1 is a trial of ORFS's stock clock tree step
-on the P2 bank, which stopped in hold repair. R10 and R11 were stopped or still routing: their DRC
-column gives the markers of their last routing iteration, and R11's timing
-is that of its clock step.
+on the P2 bank, which stopped in hold repair. R10, R11, R13 and R15 were
+stopped or still routing: their DRC
+column gives the markers of their last routing iteration reported, R11's
+timing is that of its clock step, and R15's that of its global route. R12
+and R14 are the bank built from an empty build folder by ``make signoff``,
+R14 from its clock step again after a change to the clock library, with a
+netlist identical to R12's.
 
 2 Records
 =========
@@ -84,6 +92,8 @@ Record                           Subject
                                  trials I1 to I4 that set its straps
 ``second_pass.rst``              the second rebuild of both levels, runs R8 to
                                  R11 and sign-off runs S9 and S10
+``third_pass.rst``               the rebuild from an empty build folder, runs
+                                 R12 to R16 and sign-off runs S11 to S14
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
