@@ -710,16 +710,16 @@ all gates in shift mode.
 
 The gated and ungated branches have different insertion delays. Each level
 keeps its port registers near the mean clock arrival that its budgets count
-from (section 6.2). Across the boundary the bank's registers switch later
-than the top's, as given below.
+from (section 6.2), and the top's tree is delayed so that the banks'
+registers switch with the top's, as given below.
 
 Each level's tree is built by the tree builder with the macro clock pins
 taken off the clock, and the macros are then hung back on the built tree.
 The register files and staging buffers hang at a chosen arrival on the
 ungated tree, each behind two buffers of its own (one beside the tapped
-net's driver, one at the macro's pins). The banks hang on a branch of their
-own. The taps are given in the following table, as arrivals at the slow
-corner.
+net's driver, one at the macro's pins). Each bank hangs on the port
+buffer's net behind two buffers of its own. The taps are given in the
+following table, as arrivals at the slow corner.
 
 ==================== ============================================= ============
 Macros               Tap                                           Reason
@@ -728,32 +728,31 @@ register files       40 ps ahead of the bank registers' mean       50 ps hold
                                                                    at the pins
 staging buffers      40 ps ahead of the top registers' mean        50 ps hold
                                                                    at the pins
-bank clock pins      one branch buffer on the port buffer's net,   earliest
-                     one buffer 2 um outside each bank's clock     tap that
-                     pin                                           keeps the
-                                                                   port's net
-                                                                   to one load
+bank clock pins      the port buffer's net, one buffer beside the  earliest
+                     port buffer and one 2 um outside each bank's  tap
+                     clock pin
 ==================== ============================================= ============
 
 A buffer at each clock port takes the port's loads, because the tree's root
 stands near the centre of the registers. The channel's placement blockage
 puts that buffer at the band's north edge, 78 um from the pin, and its
 output switches about 87 ps after the port at the slow corner. The banks'
-registers would meet the top's mean only if their clock pins switched 39 ps
-after the port (the top's mean of 337 ps less the bank's own 297 ps), which
-no tap behind the port buffer reaches. The bank registers therefore switch
-about 100 to 135 ps after the top's mean at the slow corner (run R9). This
-adds to the operation paths' share and takes from the return paths' share,
-and the top's hold repair pads the short operation paths. A bank hung on
-the port's own net (run R7) was 56 ps late and slowed the port's edge to
-96 ps.
+registers then switch about 115 ps after the top's undelayed mean. The
+top's own tree therefore hangs behind a chain of BUFx12 on the port
+buffer's net, one for every 22 ps of that lead. In run R16 five buffers put
+the banks' registers 29 ps before to 9 ps after the top's mean of 455 ps
+at the slow corner.
+
+A bank register that stands more than 70 um from its leaf buffer, such as
+the ``bank_rst_n`` port register, hangs behind a buffer of its own halfway
+along the wire.
 
 The SDC limits the slew on every clock path to 60 ps. The tree is sized to
 45 ps at the top and 50 ps in the bank at the slow corner on placement
 parasitics, clock gates included, and the clock nets are routed on M4 and
-above at twice the width and spacing on M4 to M6. The project's own clock
-slew check measures every pin of the tree at every corner and mode on the
-final layout.
+above on the default rule. A wider rule cannot be used, because the kit's
+M2 to M7 take rectangles only. The project's own clock slew check measures
+every pin of the tree at every corner and mode on the final layout.
 
 The paths between ``clk`` and ``pclk`` pass only through the handshake of
 section 5.5 and the reset synchronizers. Each is bounded by a maximum delay

@@ -51,6 +51,7 @@ R12  arf_bank     6_final       +20.3    0        +1.9      0         0     50.3
 R13  geoduck_arf  5_2_route     stopped  stopped  stopped   0         20178 stopped   third_pass.rst
 R14  arf_bank     6_final       +20.3    0        +1.9      0         0     50.3      third_pass.rst (S13)
 R15  geoduck_arf  5_2_route     +10.2    0        +12.0     0         53    stopped   third_pass.rst
+R16  geoduck_arf  6_final       +19.3    0        -5.4      0         0     65.4      third_pass.rst (S14)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -65,7 +66,8 @@ column gives the markers of their last routing iteration reported, R11's
 timing is that of its clock step, and R15's that of its global route. R12
 and R14 are the bank built from an empty build folder by ``make signoff``,
 R14 from its clock step again after a change to the clock library, with a
-netlist identical to R12's.
+netlist identical to R12's. R16's finish stage ran on its routed database
+without the ECO round, which stopped with DRT-1231.
 
 2 Records
 =========
@@ -98,6 +100,7 @@ Record                           Subject
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
 placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
-the routed bank of R4 (``make images-final``). The sign-off runs' figures
+and ``geoduck_arf.routed.png`` the routed bank of R14 and the routed top of
+R16 (``make images-final``). The sign-off runs' figures
 that the record check compares with are in ``signoff.csv``, written by
 ``signoff run --record``.

@@ -145,3 +145,109 @@ slew must be met by the tree's structure (a repeater on the long trunks and
 a split of the row output tree's upper net). The procedure that set the
 rule is no longer called. It stays in the clock library until the bank is
 next rebuilt, since any change to that file re-keys the bank's clock step.
+
+4 Top, R16
+==========
+
+R16 routed every clock net on the default rule. Its detailed routing ended
+clean after five iterations in 30.6 minutes at 14 threads.
+
+========== ============= =============
+Iteration  R9 markers    R16 markers
+========== ============= =============
+0          15,187        15,348
+1          2,303         2,285
+2          1,866         2,025
+3          127           126
+4          3             14
+5          3             0
+========== ============= =============
+
+The ECO round read setup +19.3 ps and hold +1.9 ps on the extracted routed
+database, with 58 slew misses against the flow's 20% margin. Its repair
+added 102 slew buffers and 161 hold buffers, and its detailed routing then
+stopped on a pin that it had not touched.
+
+::
+
+    [INFO FLW-9401] eco: setup 19.3 ps, hold 1.9 ps, 58 slew and 0 load misses
+    [INFO FLW-9403] eco: 674 nets to route again
+    [ERROR DRT-1231] Pin u_row_assembly.g_lane\[4\].lane_result\[13\]$_DFF_P_/SE does not have access point
+
+The finish stage therefore ran on the routed database without the ECO
+round: its database was copied in place of the round's result and the
+round's stamp set by hand, which ``make`` does not do. The ECO script must
+destroy the wires of the nets around such a pin and route again, as the
+kit's notes describe, before the round can stand in ``make signoff``.
+
+5 Top sign-off, S14
+===================
+
+Sign-off run S14 on R16, with ``--record``, gave **SIGNOFF OPEN** with 26
+checks passed. Every failure lies under a pending row.
+
+::
+
+    fail hold/func/FF: -0.000273 ns (at least 0), acc0_addend[172] to u_skid0.entry1[172]$_DFF_P_/D; 1 of 10532 endpoints miss
+    fail hold/shift/FF: -0.005386 ns (at least 0), acc0_addend[172] to u_skid0.entry1[172]$_DFF_P_/D; 22 of 10534 endpoints miss
+    fail slew/func/SS: 56 pins over; worst u_bank3/op_mask[1] 0.1722 ns (at most 0.1)
+    fail slew/func/FF: 55 pins over; worst _21318_/B 0.3617 ns (at most 0.32)
+    SIGNOFF OPEN geoduck_arf (not signed off): 26 passed; open: slack, electrical
+
+Both misses are the work of the ECO round that did not run to its end. The
+balanced clock cleared the misses of S10: setup from ``wbrow_ready`` and
+the shift-mode hold at the ``rst_n`` synchronizer now pass.
+
+=========================== ============= =============
+Figure                      S10 (R9)      S14 (R16)
+=========================== ============= =============
+setup at SS                 -30.7 ps      +19.3 ps
+hold at FF, functional      +10.8 ps      -0.3 ps
+hold at FF, shift           -19.5 ps      -5.4 ps
+pins over transition limit  1             56
+IR drop, VDD                1.65%         1.65%
+utilization (reported)      65.4%         65.4%
+placed cells                31,175        30,814
+=========================== ============= =============
+
+6 Flat timing and own checks
+============================
+
+Flat timing on R14 and R16 passed in both modes, where R8 with R9 had
+missed setup by 129.3 ps and hold by 18.7 ps. The banks' registers now
+switch within 30 ps of the top's, so the port budgets count from a mean
+that both levels share.
+
+::
+
+    mode   corner check  scope           wns_ps      tns_ps endpoints
+    func   slow   setup  all               18.3         0.0         0
+    func   slow   hold   all                8.0         0.0         0
+    func   fast   hold   all                1.7         0.0         0
+    shift  slow   setup  all              852.5         0.0         0
+    shift  slow   hold   all               27.5         0.0         0
+    shift  fast   hold   all                5.2         0.0         0
+
+The scan shift simulation passed all 24 chains, the four-state reset
+simulation passed on the RTL and on the final netlists, and the writeback
+latency was 8 cycles. The clock slew check failed at both levels.
+
+::
+
+    CLOCK SLEW FAIL arf_bank func slow: 4167 pins, 1 over the limit, max 61.3 ps at clkbuf_0_clk/A
+    CLOCK SLEW FAIL geoduck_arf func slow: 6006 pins, 16 over the limit, max 96.1 ps at clkmacro_u_bank3_1/A
+      clkbuf_leaf_14_u_row_output.data_clk/A   BUFx8_ASAP7_75t_L   slew 83.6   limit 60.0
+
+The other own checks passed on R14 and R16: idle standard-cell power 10.4%
+of full load (5.67 of 54.76 mW), SLVT 23.5% of the bank's cells, 8.8% of
+the top's and 19.1% of the whole, bank utilization 50.3% and the plain
+channel 9.81 um.
+
+7 Not run
+=========
+
+``make signoff`` did not run to its end at the head commit in one piece:
+the bank's stages and S13 ran inside it, while the top's finish stage, S14
+and the own checks were started by hand after the ECO round stopped. The
+top's sign-off run was not repeated with the pending rows brought up to
+date, and S14 recorded its figures rather than comparing them.

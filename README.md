@@ -12,44 +12,50 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R9): the four banks as hardened blocks in the
+The routed top level (run R16): the four banks as hardened blocks in the
 corners, the band across the middle with the accumulate ports on the west
 edge, the two staging buffers at its east end, and the APB, clock and scan
-pins in the north channel. The routed bank (run R8) is in
+pins in the north channel. The routed bank (run R14) is in
 `runs/arf_bank.routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are built to GDS by
-`make top` and were run through `signoff run`:
+The design is **not signed off**. `make signoff` was run from an empty
+build folder at commit `ac71330`, and the top was rebuilt from its clock
+step at `103d2e1` and again at `0565810` after two changes of its clock
+routing rule (records in `runs/third_pass.rst`). The figures below come
+from commit `0565810`.
 
-- The bank partition gives **SIGNOFF OPEN** with 26 checks passed (run S9,
-  on run R8, flow of commit `2c04443` for the bank, which the flow at the
-  head still builds). Its one failure is the clock-pin slew of one
-  register, 60.6 ps at TT against 60 ps, and it stands in `signoff/pending`.
-  The bank of the previous pass passed every check (run S5 on R4).
-- The top gives **SIGNOFF FAIL** with 24 checks passed (run S10, on run R9:
-  the flow of commit `ec9cc61` on the bank of R8). Static IR drop (1.65%
-  against 2.25%), the RTL comparison, DRC, LVS, routing, clocks, crossings,
-  power and the bench pass. It fails on setup (-30.7 ps at 5 endpoints, from
-  the `wbrow_ready` input), shift-mode hold (-21.4 ps at the `rst_n`
-  synchronizer), one bank input's edge (105.1 ps against the 100 ps budget),
-  the bank's verdict, and the record of figures, which S10 did not write.
-- Run R11 of the flow at the head (commit `a688609`) balances the banks'
-  clock against the top's and routes the top's clock nets at double width
-  and spacing. It was still in detailed routing when these figures were
-  written (260 markers after its sixth iteration, where R9 had 3), and has
-  no ECO round, GDS or sign-off run.
+- The bank partition gives **SIGNOFF PASS** with 27 checks passed (run S13
+  on R14, inside `make signoff`; S12 on R12, whose netlist is identical,
+  wrote the recorded figures). The project's own clock slew check, which
+  reads every corner where sign-off reads TT, finds one pin at 61.3 ps at
+  SS against 60 ps, the root buffer's input.
+- The top gives **SIGNOFF OPEN** with 26 checks passed (run S14 on R16, with
+  `--record`). Setup passes at every corner (+19.3 ps at SS), as do static
+  IR drop (1.65%), DRC, LVS, the RTL comparison and the bank's verdict.
+  Open are hold at FF (-0.3 ps at one endpoint in functional mode, -5.4 ps
+  at 22 in shift mode) and 56 pins over their transition limit. Both are
+  what the ECO round repairs, and in R16 that round stopped with DRT-1231
+  in its detailed routing, so the finish stage ran on the routed database
+  without it, by hand.
+- Flat timing across both levels passes in both modes for the first time:
+  setup at SS +18.3 ps, hold at SS +8.0 ps and at FF +1.7 ps (shift +5.2 ps).
+- The own checks pass except the clock slew: 16 of the top's clock pins
+  read up to 96.1 ps at SS, at the far end of a bank's trunk and at the row
+  output tree's leaf buffers. A double-width clock rule fixed them in
+  global routing, but left Rect Only markers on M4 and M5 that detailed
+  routing could not clear (runs R11, R13, R15), so the tree's structure
+  must meet the limit instead.
 
-Figures below name their run; runs are listed in `runs/README.rst`, the
-records of this pass are in `runs/second_pass.rst`, and the sign-off runs'
-recorded figures are in `runs/signoff.csv`.
+Figures below name their run; runs are listed in `runs/README.rst`, and the
+sign-off runs' recorded figures are in `runs/signoff.csv`.
 
 RTL freeze: the RTL was frozen at commit `0c66b8b`. Commit `2c04443`
 changed two top modules for a reason from the sign-off RTL comparison of
 S8 (a constant register bit in the clear walker, and the APB core's state
-machine, which synthesis re-encoded), and S10 found the comparison clean.
-The outlines are:
+machine, which synthesis re-encoded), and S10 and S14 found the comparison
+clean. The outlines are:
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -60,52 +66,46 @@ The targets against the measured results are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +34.9 ps, TNS 0 | S9 |
-| Hold at FF, bank, extracted | slack >= 0 | +2.8 ps | S9 |
-| Setup at SS, top, extracted | slack >= 0 | -30.7 ps, TNS -109.6 ps, 5 endpoints | S10 |
-| Hold, top, extracted | slack >= 0 | functional +10.8 ps at FF; shift -21.4 ps at SS, -19.5 ps at FF, one endpoint | S10 |
-| Flat timing across both levels | slack >= 0 | setup at SS -129.3 ps (43 endpoints, the worst from `wbrow_ready`); into the banks +44.6 ps; hold at FF -18.7 ps (28 endpoints, the worst at `wbrow_data`) | `make flat-timing` on R8 and R9 |
-| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S9 and S10 |
-| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S9 and S10 |
-| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S9 and S10 |
-| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` at `2c04443` |
-| SLVT share of cells | at most 32% | bank 23.5%, top 8.6%, whole 19.0% | `make check-vt-share` on R8 and R9 |
-| Bank utilization | 52% | 50.3% | S9 |
-| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R8 and R9 |
-| Static IR drop, bank share | 0.75% | 0.487% | S9 |
-| Static IR drop, top share | 2.25% | 1.65% VDD, 1.57% VSS | S10 |
-| Clock slew at every tree pin, SDC limit | 60 ps | bank 63.9 ps at SS at one pin; top 95.3 ps at the south banks' pin buffers, 74.1 ps at the row output leaves | `make check-clock-slew` on R8 and R9 |
-| Idle power over full load | at most 15% | 10.2% (5.59 of 54.91 mW, standard cells) | `make check-idle-power` on R8 and R9 |
-| DRC, LVS | no marker | 0 at both levels, LVS passed | S9, S10 |
-| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R8 and R9 |
-| No control output unknown after reset, netlists | every output known | passed | `make check-xprop-netlist` on R8 and R9 |
-| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S9, S10 |
-| Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | S9 |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | S10 |
-| Cells as placed, whole design | about 112,000 (estimate) | 103,087 as sign-off counts placed cells (four banks of 17,978, top 31,175) | S9, S10 |
+| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +20.3 ps, TNS 0 | S13 |
+| Hold at FF, bank, extracted | slack >= 0 | +1.9 ps | S13 |
+| Setup at SS, top, extracted | slack >= 0 | +19.3 ps, TNS 0 | S14 |
+| Hold, top, extracted | slack >= 0 | functional -0.3 ps at FF, one endpoint; shift -5.4 ps at FF, 22 endpoints; +0.3 ps or more at SS and TT | S14 |
+| Flat timing across both levels | slack >= 0 | setup at SS +18.3 ps (into the banks +18.3, out of them +257.5); hold at SS +8.0 ps, at FF +1.7 ps; shift setup +852.5 ps, hold +27.5 ps at SS, +5.2 ps at FF | `make flat-timing` on R14 and R16 |
+| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S13 and S14 |
+| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S13 and S14 |
+| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S13 and S14 |
+| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` at `0565810` |
+| SLVT share of cells | at most 32% | bank 23.5%, top 8.8%, whole 19.1% | `make check-vt-share` on R14 and R16 |
+| Bank utilization | 52% | 50.3% | S13 |
+| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R14 and R16 |
+| Static IR drop, bank share | 0.75% | 0.487% | S13 |
+| Static IR drop, top share | 2.25% | 1.65% VDD, 1.57% VSS | S14 |
+| Clock slew at every tree pin, SDC limit | 60 ps | bank 61.3 ps at SS at one pin (35.3 ps at TT in S13); top 96.1 ps at SS, 16 pins over | `make check-clock-slew` on R14 and R16 |
+| Idle power over full load | at most 15% | 10.4% (5.67 of 54.76 mW, standard cells) | `make check-idle-power` on R14 and R16 |
+| DRC, LVS | no marker | 0 at both levels, LVS passed | S13, S14 |
+| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R14 and R16 |
+| No control output unknown after reset, netlists | every output known | passed | `make check-xprop-netlist` on R14 and R16 |
+| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S13, S14 |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | S13 |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | S14 |
+| Cells as placed, whole design | about 112,000 (estimate) | 102,766 as sign-off counts placed cells (four banks of 17,988, top 30,814) | S13, S14 |
 
 Memory figures rest on typical-only views and are estimates.
 
 Open, in the order of the next work:
 
-- A top run of the head flow to sign-off. In R11 the banks' registers
-  meet the top's mean at SS (30 ps before to 8 ps after), which cut the
-  hold buffers of the clock step and global routing from 2,782 to 1,723
-  and should remove the flat port misses, whose reference the late bank
-  registers pulled about 100 ps later in R9. The double spacing of the
-  clock rule slowed detailed routing at both levels (R10, R11), so the
-  next run keeps the double width alone.
-- The top's clock slew: one buffer drove all four banks' trunks in R9
-  (95.3 ps at the south banks), and the row output tree's leaves read up
-  to 74.1 ps. R11 gives each bank its own two buffers and routes the
-  clock nets at double width and spacing.
-- Setup from `wbrow_ready` (-30.7 ps), where the hold buffers of the ECO
-  round sit on the input, the shift-mode hold at the `rst_n` synchronizer,
-  which the flow does not time, and one bank input over its 100 ps edge.
-- The bank's clock slew at `bank_rst_n` (60.6 ps at TT). A double-width
-  clock rule in the bank (run R10) routed too slowly and was stopped.
-- The bank's hold margin fell to +2.8 ps at FF (S9), against the 4 to 6 ps
-  by which flat timing reads a block's hold worse.
+- The top's ECO round: its detailed routing stops with DRT-1231 at a pin
+  that the round did not touch. The round must also destroy the wires of
+  the nets around such a pin and route again. That round's hold and slew
+  buffers are what the top's open hold and transition misses need.
+- The top's clock slew: a repeater halfway along each bank trunk of 100 um
+  and more, and a split of the row output tree's upper net, since the kit's
+  rectangles-only metal rules out a wider clock rule.
+- The bank's root buffer input at 61.3 ps at SS: a larger port buffer or a
+  repeater on its 92 um wire. The bank rebuild that this needs also takes
+  out the clock library's uncalled `widen_clock_nets`.
+- The bank's hold margin at FF is +1.9 ps (S13). Flat timing read the top
+  level's hold at FF at +1.7 ps.
 - The locked planned sizes are twice the requirements' estimates
   (`signoff/pending`).
 
@@ -116,8 +116,8 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 12 minutes 44 seconds from a clean clone at
-3 threads beside a routing run, commit `7bc390b`):
+Test command (what `.ci/run` calls; 13 minutes from a clean clone at 3
+threads beside a routing run, commit `103d2e1`):
 
     make ci
 
