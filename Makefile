@@ -115,6 +115,7 @@ $(call STAMP,$(1))/eco.done: $(call STAMP,$(1))/eco.key $(call STAMP,$(1))/route
 	if [ "$$$$(cat $(call RESULTS,$(1))/5_4_eco.misses)" = 1 ]; then \
 	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair \
 	    ECO_ODB=5_3_routed.odb ECO_SDC=5_3_routed.sdc >> build/$(1)/eco.log 2>&1; \
+	  $(MAKE) --no-print-directory eco-route-$(1); \
 	  cp $(call RESULTS,$(1))/5_4_eco.odb $(call RESULTS,$(1))/5_route.odb; \
 	  cp $(call RESULTS,$(1))/5_4_eco.sdc $(call RESULTS,$(1))/5_route.sdc; \
 	else \
@@ -122,6 +123,25 @@ $(call STAMP,$(1))/eco.done: $(call STAMP,$(1))/eco.key $(call STAMP,$(1))/route
 	  cp $(call RESULTS,$(1))/5_3_routed.sdc $(call RESULTS,$(1))/5_route.sdc; \
 	fi
 	@touch $$@
+
+# Detailed routing of the ECO round. A stop with DRT-1231 lists the pin, and
+# the next attempt frees the wires around every listed pin.
+.PHONY: eco-route-$(1)
+eco-route-$(1):
+	: > $(call RESULTS,$(1))/5_4_eco.no_access
+	for attempt in 1 2 3 4; do \
+	  log=build/$(1)/eco_route_$$$$attempt.log; \
+	  if $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route ECO_STEP=route \
+	      ECO_ODB=5_4_eco_grt.odb ECO_SDC=5_4_eco_grt.sdc \
+	      ECO_NO_ACCESS=$$$$(realpath $(call RESULTS,$(1))/5_4_eco.no_access) > $$$$log 2>&1; then \
+	    exit 0; \
+	  fi; \
+	  pin=$$$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$$$log | head -1); \
+	  if [ -z "$$$$pin" ]; then echo "$(1): ECO routing failed, see $$$$log"; exit 1; fi; \
+	  echo "$(1): ECO routing attempt $$$$attempt stopped at $$$$pin without access point"; \
+	  echo "$$$$pin" >> $(call RESULTS,$(1))/5_4_eco.no_access; \
+	done; \
+	echo "$(1): ECO routing stopped four times"; exit 1
 
 $(call STAMP,$(1))/finish.key: $(call STAMP,$(1))/eco.key FORCE
 	@$(KEY) $$@ Finish flow/$(1)/config.mk $$< $$(wildcard flow/$(1)/finish.tcl)

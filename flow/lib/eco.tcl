@@ -10,6 +10,8 @@
 # fresh copy of the database with that extraction's SPEF, since extraction
 # drops the router's patches and leaves wires that detailed routing can no
 # longer read (checkConnectivity breaks and a crash on the top).
+# ECO_STEP route runs the detailed router on the repaired database in a
+# session of its own, so that a stop in the router costs only the routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) $::env(ECO_SDC)
@@ -88,6 +90,61 @@ proc ::eco_repair {} {
   utl::info FLW 9403 "eco: [dict size $touched] nets to route again"
   global_route -end_incremental
 
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the repaired nets
+# ----------------------------------------------------------------------------
+
+# The router can stop with DRT-1231 at a pin of a net that the round did not
+# touch, because the kept wires of its neighbours leave the pin no access
+# point. The flow then lists the pin in ECO_NO_ACCESS and routes again, with
+# the wires of every net on the cells within 1 um of each listed pin removed.
+proc ::eco_free_pins {list_file} {
+  set block [ord::get_db_block]
+  set halo  [ord::microns_to_dbu 1.0]
+  set freed {}
+  set channel [open $list_file r]
+  foreach pin [split [string trim [read $channel]] "\n"] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL"} {
+      utl::error FLW 9404 "eco: pin $pin not found"
+    }
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach inst [$block getInsts] {
+      set near [$inst getBBox]
+      if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set freed [$net getName] $net
+        }
+      }
+    }
+  }
+  close $channel
+  foreach net [dict values $freed] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 9405 "eco: wires of [dict size $freed] nets around pins without access removed"
+}
+
+proc ::eco_route {} {
+  if {[file size $::env(ECO_NO_ACCESS)] > 0} {
+    ::eco_free_pins $::env(ECO_NO_ACCESS)
+  }
+
   # The routing layers are the platform's fastroute settings read above
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
@@ -107,8 +164,10 @@ if {$::env(ECO_STEP) eq "check"} {
   set channel [open $verdict w]
   puts $channel $misses
   close $channel
-} else {
+} elseif {$::env(ECO_STEP) eq "repair"} {
   ::eco_read_spef
   ::eco_misses
   ::eco_repair
+} else {
+  ::eco_route
 }
