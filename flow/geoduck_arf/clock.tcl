@@ -11,6 +11,8 @@ source flow/lib/clock_tree.tcl
 # Both clock pins sit on the north edge, far from the roots of their trees
 clock_tree::buffer_port clk  BUFx12_ASAP7_75t_L
 clock_tree::buffer_port pclk BUFx12_ASAP7_75t_L
+clock_tree::move_to_loads 40 clkbuf_*
+clock_tree::split_load_groups 30 {clkbuf_[1-9]_*u_row_output*}
 global_connect
 detailed_placement
 
@@ -50,6 +52,10 @@ dict for {inst_name pin_names} [clock_tree::detached_by_instance] {
   clock_tree::attach_instance $inst $iterms $port_buffer_net 2.0
   utl::info FLW 9213 "clock_tree: $inst_name on [$port_buffer_net getName]"
 }
+
+# The south banks' trunks run over 100 um, and their far ends read 96 ps at
+# SS (run R16), so each gets a buffer halfway
+clock_tree::split_far_sinks 70 BUFx12_ASAP7_75t_L {^BUF} clkmacro_*_trunk
 global_connect
 detailed_placement
 

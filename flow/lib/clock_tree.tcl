@@ -342,40 +342,13 @@ proc ::clock_tree::attach_on_branch {pattern net name {clearance 0}} {
   return $count
 }
 
-# Route the long clock nets, the trunks and upper tree levels, at twice the
-# width on M4 to M6, where the clock's wires run, so that their resistance
-# halves. Leaf nets are short and keep the default rule. With every clock
-# net on the wider rule, the top's detailed routing left 20,178 markers after
-# its first pass and about 7,150 at 80% of its second, where a top without
-# the rule had 5,250 (runs R11 and R13).
-proc ::clock_tree::widen_clock_nets {min_span_um} {
-  set block [ord::get_db_block]
-  set rule  [$block findNonDefaultRule clock_wide]
-  if {$rule eq "NULL"} {
-    create_ndr -name clock_wide -width {M4:M6 *2}
-    set rule [$block findNonDefaultRule clock_wide]
-  }
-  set min_span [ord::microns_to_dbu $min_span_um]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set box [$net getTermBBox]
-    if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] >= $min_span} {
-      $net setNonDefaultRule $rule
-      incr count
-    }
-  }
-  utl::info FLW 9209 "clock_tree: $count clock nets spanning $min_span_um um or more on clock_wide"
-}
-
 # Registers placed far from their leaf buffer, such as a port register in a
 # cluster of the free-running tree whose other registers sit in the control
 # strip, see a long wire and a slow edge. Those registers move behind a
 # buffer of their own, placed halfway along the wire, so that each half is
-# short.
-proc ::clock_tree::split_far_sinks {limit_um cell} {
+# short. Other sinks, such as the buffer at the end of a trunk, are chosen
+# by the pattern of their cell, on the nets whose names match.
+proc ::clock_tree::split_far_sinks {limit_um cell {sinks {^(DFF|SDF|DHL|DLL)}} {nets *}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set limit  [ord::microns_to_dbu $limit_um]
@@ -384,11 +357,14 @@ proc ::clock_tree::split_far_sinks {limit_um cell} {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
       continue
     }
+    if {![string match $nets [$net getName]]} {
+      continue
+    }
     lassign [driver_location $net] driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
       set master_name [[[$iterm getInst] getMaster] getName]
-      if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+      if {![$iterm isInputSignal] || ![regexp $sinks $master_name]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
@@ -410,8 +386,12 @@ proc ::clock_tree::split_far_sinks {limit_um cell} {
     set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
     set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
 
-    set buffer [odb::dbInst_create $block $master clkfar_$count]
-    set output [odb::dbNet_create $block clkfar_${count}_net]
+    set index 0
+    while {[$block findInst clkfar_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master clkfar_$index]
+    set output [odb::dbNet_create $block clkfar_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -420,15 +400,170 @@ proc ::clock_tree::split_far_sinks {limit_um cell} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 9214 [format "clock_tree: %d registers of %s behind clkfar_%d at (%.1f, %.1f)" \
-      [llength $far] [$net getName] $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    utl::info FLW 9214 [format "clock_tree: %d sinks of %s behind clkfar_%d at (%.1f, %.1f)" \
+      [llength $far] [$net getName] $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr count
   }
-  utl::info FLW 9215 "clock_tree: $count far register groups split off"
+  utl::info FLW 9215 "clock_tree: $count far sink groups split off"
 }
 
 # Manhattan distance from the net's driver, or its port, to (x, y)
 proc ::clock_tree::driver_distance {net x y} {
   lassign [driver_location $net] driver_x driver_y
   return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+}
+
+# The tree builder can leave an upper buffer far from the loads it drives,
+# as it did the row output tree's level-two buffers, one 50 um east of its
+# twelve leaf buffers and one between two groups 50 um apart (84 ps at the
+# leaf buffers' inputs, run R16). A buffer more than the limit away from the
+# centre of its loads' box moves there, where the net that it reads grows by
+# less than half the distance saved.
+proc ::clock_tree::move_to_loads {limit_um pattern} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+
+    set points {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [[$iterm getInst] getLocation]
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x  [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$inst getLocation] old_x old_y
+    set saved [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$saved <= $limit} {
+      continue
+    }
+
+    set others {}
+    foreach iterm [$input getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend others [[$iterm getInst] getLocation]
+      }
+    }
+    foreach bterm [$input getBTerms] {
+      set box [$bterm getBBox]
+      lappend others [list [$box xMin] [$box yMin]]
+    }
+    set growth [expr {[span [concat $others [list [list $x $y]]]] - [span [concat $others [list [list $old_x $old_y]]]]}]
+    if {$growth >= $saved / 2} {
+      continue
+    }
+
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 9216 [format "clock_tree: %s moved %.1f um to its loads, its input net %.1f um longer" \
+      [$inst getName] [ord::dbu_to_microns $saved] [ord::dbu_to_microns $growth]]
+    incr count
+  }
+  utl::info FLW 9217 "clock_tree: $count buffers moved to their loads"
+}
+
+# Half perimeter of the box around a list of points
+proc ::clock_tree::span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# A tree buffer whose leaf buffers stand in two groups far apart drives a
+# long wire to the far group. The row output registers stand in two such
+# groups, beside the staging buffers' read pins and at the east edge pins,
+# and the level-two buffer that drove both read 84 ps at the far group's
+# inputs (run R16). Where the widest gap between loads along one axis is
+# over the limit, the far group moves to a twin of the buffer on the same
+# input net, so that every leaf keeps its number of stages, and each buffer
+# stands at the centre of its own group.
+proc ::clock_tree::split_load_groups {gap_um pattern} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $gap_um]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+
+    # Widest gap between neighbouring loads, along x and along y
+    set best_gap 0
+    foreach axis {0 1} {
+      set sorted [lsort -integer -index $axis $loads]
+      for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $best_gap} {
+          set best_gap $gap
+          set near [lrange $sorted 0 [expr {$index - 1}]]
+          set far  [lrange $sorted $index end]
+        }
+      }
+    }
+    if {$best_gap <= $limit} {
+      continue
+    }
+
+    # The group farther from the buffer goes to the twin
+    lassign [$inst getLocation] x y
+    if {[group_distance $near $x $y] > [group_distance $far $x $y]} {
+      lassign [list $far $near] near far
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    set net  [odb::dbNet_create $block [$output getName]_twin]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $net
+    foreach load $far {
+      [lindex $load 2] connect $net
+    }
+    $inst setLocation {*}[group_centre $near]
+    $twin setLocation {*}[group_centre $far]
+    $twin setPlacementStatus PLACED
+    utl::info FLW 9218 [format "clock_tree: %d loads of %s to %s_twin, %.1f um apart" \
+      [llength $far] [$output getName] [$inst getName] [ord::dbu_to_microns $best_gap]]
+    incr count
+  }
+  utl::info FLW 9219 "clock_tree: $count buffers split between load groups"
+}
+
+# Centre of the box around a group of loads, and its distance to (x, y)
+proc ::clock_tree::group_centre {group} {
+  set xs [lmap load $group {lindex $load 0}]
+  set ys [lmap load $group {lindex $load 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc ::clock_tree::group_distance {group x y} {
+  lassign [group_centre $group] centre_x centre_y
+  return [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
 }
