@@ -743,9 +743,29 @@ buffer's net, one for every 22 ps of that lead. In run R16 five buffers put
 the banks' registers 29 ps before to 9 ps after the top's mean of 455 ps
 at the slow corner.
 
-A bank register that stands more than 70 um from its leaf buffer, such as
-the ``bank_rst_n`` port register, hangs behind a buffer of its own halfway
-along the wire.
+Long wires in the tree get a buffer halfway, as given in the following
+table.
+
+=========================== ================= ==================================
+Wire                        Length            Buffer
+=========================== ================= ==================================
+bank port buffer to the     about 92 um       one halfway
+bank's root buffer
+top trunk to a south bank   over 100 um       one halfway on each trunk over
+                                              70 um
+bank register to its leaf   over 70 um        one halfway, such as for the
+buffer                                        ``bank_rst_n`` port register
+=========================== ================= ==================================
+
+The row output registers stand in two groups, beside the staging buffers'
+read pins and at the east edge pins. A tree buffer more than 40 um from the
+centre of its loads moves there, and a row output tree buffer whose leaf
+buffers stand in both groups is split into two on the same input net, one
+for each group, so that no leaf gains a stage.
+
+The top's constraints take ``clk`` and ``pclk`` to be driven by a
+``BUFx12_ASAP7_75t_L`` of the parent's clock tree (Geoduck-ARF Integration
+Notes, section 2).
 
 The SDC limits the slew on every clock path to 60 ps. The tree is sized to
 45 ps at the top and 50 ps in the bank at the slow corner on placement

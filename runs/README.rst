@@ -52,6 +52,9 @@ R13  geoduck_arf  5_2_route     stopped  stopped  stopped   0         20178 stop
 R14  arf_bank     6_final       +20.3    0        +1.9      0         0     50.3      third_pass.rst (S13)
 R15  geoduck_arf  5_2_route     +10.2    0        +12.0     0         53    stopped   third_pass.rst
 R16  geoduck_arf  6_final       +19.3    0        -5.4      0         0     65.4      third_pass.rst (S14)
+E1   geoduck_arf  5_4_eco       +17.3    0        +9.8      0         0     not read  fourth_pass.rst
+R17  arf_bank     6_final       +45.8    0        +6.7      0         0     not read  fourth_pass.rst
+R18  geoduck_arf  6_final       not read not read not read  0         0     not read  fourth_pass.rst
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -67,7 +70,11 @@ timing is that of its clock step, and R15's that of its global route. R12
 and R14 are the bank built from an empty build folder by ``make signoff``,
 R14 from its clock step again after a change to the clock library, with a
 netlist identical to R12's. R16's finish stage ran on its routed database
-without the ECO round, which stopped with DRT-1231.
+without the ECO round, which stopped with DRT-1231. E1 is the new ECO round
+on a copy of R16's routed database, and R17 and R18 are trials of the clock
+changes of the fourth pass from the clock step of R14 and R16. Their
+timing is the ECO check's, on extracted parasitics with the flow's
+constraints at SS and FF; R18 had no ECO round and its timing was not read.
 
 2 Records
 =========
@@ -96,6 +103,10 @@ Record                           Subject
                                  R11 and sign-off runs S9 and S10
 ``third_pass.rst``               the rebuild from an empty build folder, runs
                                  R12 to R16 and sign-off runs S11 to S14
+``fourth_pass.rst``              the ECO round's retry around pins without
+                                 access, the clock trees built to the slew
+                                 limit, and the rebuild from an empty build
+                                 folder, runs E1, R17 to R20, S15 and S16
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
