@@ -30,11 +30,6 @@ set_max_transition 60 -clock_path [all_clocks]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
-# The parent drives each clock pin from a clock tree buffer. With a BUFx4,
-# the clock pin read 46 ps and the port buffer's input, 78 um down the north
-# channel, 60 ps at SS (run R16).
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
-
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk
 # ----------------------------------------------------------------------------

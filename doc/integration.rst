@@ -30,10 +30,9 @@ Clock, reset     SoC clock and reset          none     north asynchronous
 Test             scan controller              both     north 5.0 ns in shift
 ================ ============================ ======== ===== =================
 
-The block's constraints assume a ``BUFx4_ASAP7_75t_L`` driver on every input
-except ``clk`` and ``pclk``, which are driven by a ``BUFx12_ASAP7_75t_L`` of
-the parent's clock tree, a load of 5 fF on each port timed on ``clk`` and
-10 fF on each APB and test port. Each output timed on ``clk`` comes from a register. The parent must meet the following
+The block's constraints assume a ``BUFx4_ASAP7_75t_L`` driver on every input,
+a load of 5 fF on each port timed on ``clk`` and 10 fF on each APB and test
+port. Each output timed on ``clk`` comes from a register. The parent must meet the following
 conditions.
 
 * The multiply pipes align their products to the weight ``2^FP_SCALE`` of the

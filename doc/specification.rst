@@ -763,9 +763,9 @@ centre of its loads moves there, and a row output tree buffer whose leaf
 buffers stand in both groups is split into two on the same input net, one
 for each group, so that no leaf gains a stage.
 
-The top's constraints take ``clk`` and ``pclk`` to be driven by a
-``BUFx12_ASAP7_75t_L`` of the parent's clock tree (Geoduck-ARF Integration
-Notes, section 2).
+The clock pins sit on M7, whose wire has about two thirds of M5's
+resistance, because the 78 um wire from each pin down the north channel to
+its port buffer is driven by the constraints' ``BUFx4_ASAP7_75t_L``.
 
 The SDC limits the slew on every clock path to 60 ps. The tree is sized to
 45 ps at the top and 50 ps in the bank at the slow corner on placement

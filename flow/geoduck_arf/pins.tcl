@@ -36,3 +36,15 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $accumulate -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $writeback  -region right:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $control    -region top:$channel_left-$channel_right
+
+# The clock pins go on M7 in the middle of the channel. Their wires run 78 um
+# down the channel to the port buffers, and on M5 the clk port buffer's
+# input read 59.9 ps against the 60 ps limit at SS, with pclk on M7 at
+# 50.4 ps (run R16).
+set clock_layer [[ord::get_db_tech] findLayer M7]
+set clock_pin_size [list [ord::dbu_to_microns [$clock_layer getWidth]] 0.069]
+set channel_middle [expr {($channel_left + $channel_right) / 2}]
+place_pin -pin_name clk  -layer M7 -location [list [expr {$channel_middle - 1.0}] $die_top] \
+  -pin_size $clock_pin_size -force_to_die_boundary
+place_pin -pin_name pclk -layer M7 -location [list [expr {$channel_middle + 1.0}] $die_top] \
+  -pin_size $clock_pin_size -force_to_die_boundary
