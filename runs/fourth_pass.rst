@@ -1,5 +1,5 @@
 ============================================
-Fourth Pass, Runs E1, R17 to R20, S15 to S16
+Fourth Pass, Runs E1, R17 to R21, S15 to S17
 ============================================
 
 1 Changes
@@ -25,10 +25,20 @@ the row output tree's level-two     12 leaf buffer inputs at 70 to 84 ps at SS,
 buffers moved to their loads, or    50 um from their driver (R16)
 split into twins, one per register
 group
-``clk`` and ``pclk`` driven by a    60 ps at the top's port buffer input, 78 um
-``BUFx12`` of the parent's tree in  down the north channel, of which the
-the top's constraints               ``BUFx4`` driver gave 46 ps at the pin
+``clk`` on M7, as ``pclk`` was      59.9 ps at the ``clk`` port buffer's input,
+                                    78 um down the north channel, on M5, where
+                                    ``pclk``'s read 50.4 ps on M7 (R16)
 =================================== ============================================
+
+The pins were first left where they were and the clock ports given a
+``BUFx12`` driver in the top's constraints, in place of the ``BUFx4`` of
+every other input. A CI run at commit ``87d0928`` then failed sign-off's
+sdc check, because the locked port limits give every port a ``BUFx4`` in
+shift mode, so that driver was withdrawn and the pin moved instead.
+
+::
+
+    fail driver/shift: clk, pclk: driven by BUFx12_ASAP7_75t_L, and the specification has BUFx4_ASAP7_75t_L
 
 2 ECO Round, E1
 ===============
@@ -91,11 +101,12 @@ Try   Change                                           Worst pin  Hold
 ===== ================================================ ========== ===========
 1     trunk buffers, tree buffers over 20 um from the  63.4       738 and 717
       centroid of their loads moved there (3 moved)
-2     clock pins on a BUFx12 driver, buffers over      51.8       1,534 and
-      15 um from the centre of their loads' box moved             398
-      (9 moved)
-3     moves only over 40 um (1 moved), the row output  49.8       534 and 613
-      tree's two-group buffer split into twins
+2     clock pins on a BUFx12 driver (withdrawn),       51.8       1,534 and
+      buffers over 15 um from the centre of their                 398
+      loads' box moved (9 moved)
+3     as 2, but moves only over 40 um (1 moved), and   49.8       534 and 613
+      the row output tree's two-group buffer split
+      into twins
 ===== ================================================ ========== ===========
 
 The hold buffers are those of the clock step and of global routing. Try 1
@@ -113,22 +124,62 @@ kept the tree builder's placement everywhere but at the row output tree.
 
 R18 routed try 3 (8 threads, 15,026 markers after the first iteration and
 none after the seventh) and ran the finish stage without an ECO round. The
-own clock slew check passed at SS and FF in both modes.
+own clock slew check passed at SS and FF in both modes. R18 still had the
+``BUFx12`` driver on the clock ports, so its figure at the port buffer's
+input does not carry over to the final flow, which has ``clk`` on M7.
 
 ::
 
     CLOCK SLEW PASS geoduck_arf func slow: 6012 pins, 0 over the limit, max 51.1 ps at clkbuf_leaf_31_u_row_output.data_clk/A
     CLOCK SLEW PASS geoduck_arf func fast: 6012 pins, 0 over the limit, max 44.5 ps at clkport_clk/A
 
-=============================================== ========= ==========
+=============================================== ========= ===============
 Pin at SS                                       R16 (ps)  R18 (ps)
-=============================================== ========= ==========
+=============================================== ========= ===============
 ``clkmacro_u_bank3_1/A``, south trunk far end   96.1      under 38.1
 row output leaf buffer inputs, worst            83.6      51.1
-``clkport_clk/A``, port buffer input            59.9      50.1
-=============================================== ========= ==========
+``clkport_clk/A``, port buffer input            59.9      50.1 (BUFx12)
+=============================================== ========= ===============
 
 The south banks now switch about 55 ps after the north banks at the slow
 corner (462 and 458 ps against 407 and 405 ps, with the top's mean at
 437 ps), because of the trunk buffer. The top's hold repair absorbs it at
 the ports into the banks.
+
+4 Rebuild by make signoff, R19 to R21, S15 to S17
+=================================================
+
+``make signoff NUM_CORES=14`` was started from an empty build folder at
+commit ``87d0928``. It built the bank (R19), whose netlist and ECO check
+equalled R17's, and signed it off (S15).
+
+::
+
+    [INFO FLW-9401] eco: setup 45.8 ps, hold 6.7 ps, 0 slew and 0 load misses
+    SIGNOFF PASS arf_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+S16 repeated S15 with ``--record`` and wrote the bank's figures to
+``signoff.csv``. The bank's figures against those of the third pass are
+given in the following table.
+
+========================== ============ ============
+Figure                     S13 (R14)    S15 (R19)
+========================== ============ ============
+setup, func, SS            +20.3 ps     +32.4 ps
+setup, func, TT            +145.4 ps    +154.0 ps
+hold, SS                   +22.7 ps     +30.0 ps
+hold, TT                   +11.2 ps     +17.5 ps
+hold, FF                   +1.9 ps      +8.3 ps
+IR drop, VDD and VSS       0.471%,      0.471%,
+                           0.487%       0.487%
+clock slew at TT (signoff) 35.3 ps      41.1 ps
+placed cells               17,988       18,038
+utilization                50.3%        50.4%
+DRC, LVS                   0, passed    0, passed
+========================== ============ ============
+
+The top of that run (R20) was stopped in its detailed routing when CI
+found the clock ports' driver against the locked limits (section 1). The
+top was then rebuilt from synthesis at commit ``bf2367e`` by the same
+``make signoff``, without the bank's sign-off step, which the change did
+not touch (R21).
