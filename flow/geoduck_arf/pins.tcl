@@ -40,11 +40,20 @@ set_io_pin_constraint -pin_names $control    -region top:$channel_left-$channel_
 # The clock pins go on M7 in the middle of the channel. Their wires run 78 um
 # down the channel to the port buffers, and on M5 the clk port buffer's
 # input read 59.9 ps against the 60 ps limit at SS, with pclk on M7 at
-# 50.4 ps (run R16).
+# 50.4 ps (run R16). The pin placer puts its pins on every other track, so
+# each clock pin goes on an even track of the layer's grid too. A clock pin
+# on an odd track left a spacing marker to each neighbour (run R21).
 set clock_layer [[ord::get_db_tech] findLayer M7]
 set clock_pin_size [list [ord::dbu_to_microns [$clock_layer getWidth]] 0.069]
-set channel_middle [expr {($channel_left + $channel_right) / 2}]
-place_pin -pin_name clk  -layer M7 -location [list [expr {$channel_middle - 1.0}] $die_top] \
-  -pin_size $clock_pin_size -force_to_die_boundary
-place_pin -pin_name pclk -layer M7 -location [list [expr {$channel_middle + 1.0}] $die_top] \
-  -pin_size $clock_pin_size -force_to_die_boundary
+foreach grid [$block getTrackGrids] {
+  if {[$grid getTechLayer] eq $clock_layer} {
+    lassign [$grid getGridPatternX 0] track_origin track_count track_step
+  }
+}
+set channel_middle [ord::microns_to_dbu [expr {($channel_left + $channel_right) / 2}]]
+foreach {pin offset} {clk -1.0 pclk 1.0} {
+  set track [expr {round(($channel_middle + [ord::microns_to_dbu $offset] - $track_origin) / (2.0 * $track_step)) * 2}]
+  set x [ord::dbu_to_microns [expr {$track_origin + $track * $track_step}]]
+  place_pin -pin_name $pin -layer M7 -location [list $x $die_top] \
+    -pin_size $clock_pin_size -force_to_die_boundary
+}
