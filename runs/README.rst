@@ -55,6 +55,9 @@ R16  geoduck_arf  6_final       +19.3    0        -5.4      0         0     65.4
 E1   geoduck_arf  5_4_eco       +17.3    0        +9.8      0         0     not read  fourth_pass.rst
 R17  arf_bank     6_final       +45.8    0        +6.7      0         0     not read  fourth_pass.rst
 R18  geoduck_arf  6_final       not read not read not read  0         0     not read  fourth_pass.rst
+R19  arf_bank     6_final       +32.4    0        +8.3      0         0     50.4      fourth_pass.rst (S15, S16)
+R20  geoduck_arf  5_2_route     stopped  stopped  stopped   0         n/a   stopped   fourth_pass.rst
+R21  geoduck_arf  6_final       -34.0    -120.3   +0.6      0         2     65.5      fourth_pass.rst (S17)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -75,6 +78,11 @@ on a copy of R16's routed database, and R17 and R18 are trials of the clock
 changes of the fourth pass from the clock step of R14 and R16. Their
 timing is the ECO check's, on extracted parasitics with the flow's
 constraints at SS and FF; R18 had no ECO round and its timing was not read.
+R19 and R21 are the bank and the top of ``make signoff``, R19 from an empty
+build folder and R21 from synthesis again after a change of the top's
+clock pins; R20, the top of the first attempt, was stopped in routing.
+R21's DRC column gives the router's two markers at the ``clk`` pin, which
+sign-off's checks did not report.
 
 2 Records
 =========
@@ -106,7 +114,7 @@ Record                           Subject
 ``fourth_pass.rst``              the ECO round's retry around pins without
                                  access, the clock trees built to the slew
                                  limit, and the rebuild from an empty build
-                                 folder, runs E1, R17 to R20, S15 and S16
+                                 folder, runs E1, R17 to R21, S15 to S18
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the

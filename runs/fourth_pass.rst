@@ -1,5 +1,5 @@
 ============================================
-Fourth Pass, Runs E1, R17 to R21, S15 to S17
+Fourth Pass, Runs E1, R17 to R21, S15 to S18
 ============================================
 
 1 Changes
@@ -146,7 +146,7 @@ corner (462 and 458 ps against 407 and 405 ps, with the top's mean at
 437 ps), because of the trunk buffer. The top's hold repair absorbs it at
 the ports into the banks.
 
-4 Rebuild by make signoff, R19 to R21, S15 to S17
+4 Rebuild by make signoff, R19 to R21, S15 to S18
 =================================================
 
 ``make signoff NUM_CORES=14`` was started from an empty build folder at
@@ -183,3 +183,114 @@ found the clock ports' driver against the locked limits (section 1). The
 top was then rebuilt from synthesis at commit ``bf2367e`` by the same
 ``make signoff``, without the bank's sign-off step, which the change did
 not touch (R21).
+
+R21's clock step hung the banks and moved and split the row output tree as
+in R18, with five delay buffers.
+
+::
+
+    [INFO FLW-9216] clock_tree: clkbuf_2_2_0_u_row_output.data_clk moved 46.8 um to its loads, its input net 0.0 um longer
+    [INFO FLW-9218] clock_tree: 4 loads of clknet_2_3_0_u_row_output.data_clk to clkbuf_2_3_0_u_row_output.data_clk_twin, 39.3 um apart
+    [INFO FLW-9208] clock_tree: u_bank0 registers at 441.3 ps against the top's mean 468.3 ps
+    [INFO FLW-9208] clock_tree: u_bank2 registers at 496.4 ps against the top's mean 468.3 ps
+
+Detailed routing went from 15,045 markers to 2 in six iterations and kept
+those 2 through all 64: Metal Spacing on M7 between the ``clk`` pin and
+the pins of ``prdata[24]`` and ``prdata[16]``. ``clk`` had been snapped to
+an odd M7 track, and the pin placer had put its neighbours on its slots,
+every other track, on both sides of it. The pin placement now puts each
+clock pin on an even track; R21 was not rebuilt for it.
+
+::
+
+    violation type: Metal Spacing
+            srcs: net:prdata[24] net:clk
+            bbox = (154.0160, 258.5490) - (154.0480, 258.6600) on Layer M7
+
+The ECO round found the routed layout short on setup and hold and
+repaired it. Its first routing attempt stopped in its first iteration at a
+pin without access point, and the second, with 45 nets freed around it,
+routed in 28 minutes to the same 2 markers.
+
+::
+
+    [INFO FLW-9401] eco: setup -15.2 ps, hold -6.5 ps, 12 slew and 0 load misses
+    [INFO RSZ-0038] Inserted 108 buffers in 118 nets.
+    [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+    [INFO RSZ-0032] Inserted 1153 hold buffers.
+    [INFO FLW-9403] eco: 2623 nets to route again
+    geoduck_arf: ECO routing attempt 1 stopped at u_skid1.entry1\[326\]$_DFF_P_/SE without access point
+    [INFO FLW-9405] eco: wires of 45 nets around pins without access removed
+
+S17, the top's sign-off inside ``make signoff``, failed with 25 checks
+passed. Hold passed at every corner and mode, and the clocks, IR drop, DRC
+and LVS passed. Setup failed at SS on paths from the writeback request and
+row output pins, and four bank input pins were over their transition limit
+at SS.
+
+::
+
+    fail setup/func/SS: -0.034026 ns (at least 0), wbreq_count[0] to u_wb_sequencer.current_left[6]$_DFF_P_/D; 12 of 10572 endpoints miss, by 0.1203 ns in all
+    fail slew/func/SS: 4 pins over; worst u_bank3/op_addend[437] 0.1115 ns (at most 0.1), u_bank3/op_addend[433] 0.1095 ns (at most 0.1)
+    fail pending/rules: nothing fails under the pending row geoduck_arf:routing:rules: remove the row
+    fail setup_slack_ns: -0.034026, recorded as 0.019267 (within 0.02)
+
+The worst path's input delay counts from the mean clock arrival (469 ps at
+SS), its capture register is clocked at 414 ps, and two hold buffers of the
+ECO round add 130 ps to it.
+
+::
+
+    0.4500    0.9190 v input external delay
+    0.0565    0.9870 v hold22298/Y (BUFx2_ASAP7_75t_R)
+    0.0744    1.0614 v hold21731/Y (BUFx2_ASAP7_75t_R)
+                                        1.3650   data required time
+                                       -1.3990   data arrival time
+                                       -0.0340   slack (VIOLATED)
+
+The ECO round's check reads setup with the flow's constraints, whose port
+budgets count from the mean arrival of the clock step, so it saw these
+paths met. It inserted 1,153 hold buffers, against 161 in E1 on R16; why
+so many more was not traced in this pass.
+
+The routing check did not report the two M7 markers at the ``clk`` pin,
+and the DRC deck's sampled windows did not include them, so the row given
+for them stood over nothing and failed. The pending list now holds the
+setup and transition misses under the top's rows and the two markers
+under a project key.
+
+S18 repeated S17 on the same layout with the new pending list (commit
+``83ecb4e``) and ``--record``, which wrote the top's figures to
+``signoff.csv``.
+
+::
+
+    SIGNOFF OPEN geoduck_arf (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The own checks of the same ``make signoff`` are given in the following
+table.
+
+============================ ==================================================
+Check                        Result on R19 and R21
+============================ ==================================================
+writeback latency            8 cycles for every bank, count and mode, PASS
+reset simulation, RTL and    PASS
+netlists
+scan shift                   24 of 24 chains, PASS
+flat timing                  FAIL: setup at SS -38.7 ps, TNS -159.0 ps, 15
+                             endpoints (into the banks -11.1 ps at 7, out of
+                             them +228.6 ps); hold at SS +22.2 ps, at FF
+                             +4.2 ps; shift setup +861.5 ps, hold +25.5 ps at
+                             SS, +10.3 ps at FF
+clock slew                   PASS at every corner and mode: bank 49.0 ps, top
+                             53.1 ps at SS (``clkport_clk/A`` 46.8 ps on M7)
+idle power                   10.3% of full load (5.67 of 55.15 mW, standard
+                             cells), PASS
+SLVT share                   bank 23.4%, top 8.5%, whole 18.8%, PASS
+bank utilization, channel    50.4%, plain channel 9.81 um, PASS
+============================ ==================================================
+
+The second ``make signoff`` took 2 hours 18 minutes at 14 threads, of which
+44 minutes went to the top's detailed routing (64 iterations, held by the
+two pin markers), 33 minutes to the ECO round's two routing attempts and
+22 minutes to S17. It ended with signoff-top and flat-timing failed.

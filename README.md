@@ -12,41 +12,44 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R16): the four banks as hardened blocks in the
+The routed top level (run R21): the four banks as hardened blocks in the
 corners, the band across the middle with the accumulate ports on the west
 edge, the two staging buffers at its east end, and the APB, clock and scan
-pins in the north channel. The routed bank (run R14) is in
+pins in the north channel. The routed bank (run R19) is in
 `runs/arf_bank.routed.png`.
 
 ## Status
 
 The design is **not signed off**. `make signoff` was run from an empty
-build folder at commit `ac71330`, and the top was rebuilt from its clock
-step at `103d2e1` and again at `0565810` after two changes of its clock
-routing rule (records in `runs/third_pass.rst`). The figures below come
-from commit `0565810`.
+build folder at commit `87d0928`, which built and signed off the bank; the
+top was rebuilt from synthesis by the same target at commit `bf2367e`
+after a change of its clock pins (records in `runs/fourth_pass.rst`). The
+figures below come from those two commits.
 
-- The bank partition gives **SIGNOFF PASS** with 27 checks passed (run S13
-  on R14, inside `make signoff`; S12 on R12, whose netlist is identical,
-  wrote the recorded figures). The project's own clock slew check, which
-  reads every corner where sign-off reads TT, finds one pin at 61.3 ps at
-  SS against 60 ps, the root buffer's input.
-- The top gives **SIGNOFF OPEN** with 26 checks passed (run S14 on R16, with
-  `--record`). Setup passes at every corner (+19.3 ps at SS), as do static
-  IR drop (1.65%), DRC, LVS, the RTL comparison and the bank's verdict.
-  Open are hold at FF (-0.3 ps at one endpoint in functional mode, -5.4 ps
-  at 22 in shift mode) and 56 pins over their transition limit. Both are
-  what the ECO round repairs, and in R16 that round stopped with DRT-1231
-  in its detailed routing, so the finish stage ran on the routed database
-  without it, by hand.
-- Flat timing across both levels passes in both modes for the first time:
-  setup at SS +18.3 ps, hold at SS +8.0 ps and at FF +1.7 ps (shift +5.2 ps).
-- The own checks pass except the clock slew: 16 of the top's clock pins
-  read up to 96.1 ps at SS, at the far end of a bank's trunk and at the row
-  output tree's leaf buffers. A double-width clock rule fixed them in
-  global routing, but left Rect Only markers on M4 and M5 that detailed
-  routing could not clear (runs R11, R13, R15), so the tree's structure
-  must meet the limit instead.
+- The bank partition gives **SIGNOFF PASS** with 27 checks passed (run S15
+  on R19, inside `make signoff`; S16 wrote the recorded figures). Setup
+  +32.4 ps and hold +8.3 ps at their worst corners.
+- The top gives **SIGNOFF FAIL** with 25 checks passed (run S17 on R21,
+  inside `make signoff`). Setup at SS misses by 34.0 ps at 12 endpoints,
+  on paths from the writeback request and row output pins, the worst
+  lengthened by two hold buffers of the ECO round, and 4 bank input pins
+  are over their 100 ps
+  transition limit at SS (111.5 ps at worst). Hold passes at every corner
+  and mode, as do static IR drop (1.65%), DRC, LVS, the RTL comparison and
+  the bank's verdict. S17 also failed on a pending row under which
+  nothing failed and on the record of S14's figures. S18 repeated it on
+  the same layout with the pending list of commit `83ecb4e` and
+  `--record`, and gave **SIGNOFF OPEN** with 26 checks passed, open on
+  slack and electrical.
+- Flat timing across both levels fails setup at SS by 38.7 ps (15
+  endpoints: the same input paths, and 7 from `u_skid1` into bank 1 at
+  -11.1 ps); hold
+  passes at SS (+22.2 ps) and FF (+4.2 ps, shift +10.3 ps).
+- The own checks pass otherwise, the clock slew too for the first time:
+  49.0 ps at worst in the bank and 53.1 ps at the top at SS, against 60 ps.
+- The top's detailed routing left two M7 spacing markers between the `clk`
+  pin and its neighbours, which the pin placement now avoids; the top has
+  not been rebuilt with it.
 
 Figures below name their run; runs are listed in `runs/README.rst`, and the
 sign-off runs' recorded figures are in `runs/signoff.csv`.
@@ -66,46 +69,46 @@ The targets against the measured results are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +20.3 ps, TNS 0 | S13 |
-| Hold at FF, bank, extracted | slack >= 0 | +1.9 ps | S13 |
-| Setup at SS, top, extracted | slack >= 0 | +19.3 ps, TNS 0 | S14 |
-| Hold, top, extracted | slack >= 0 | functional -0.3 ps at FF, one endpoint; shift -5.4 ps at FF, 22 endpoints; +0.3 ps or more at SS and TT | S14 |
-| Flat timing across both levels | slack >= 0 | setup at SS +18.3 ps (into the banks +18.3, out of them +257.5); hold at SS +8.0 ps, at FF +1.7 ps; shift setup +852.5 ps, hold +27.5 ps at SS, +5.2 ps at FF | `make flat-timing` on R14 and R16 |
-| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S13 and S14 |
-| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S13 and S14 |
-| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S13 and S14 |
-| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` at `0565810` |
-| SLVT share of cells | at most 32% | bank 23.5%, top 8.8%, whole 19.1% | `make check-vt-share` on R14 and R16 |
-| Bank utilization | 52% | 50.3% | S13 |
-| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R14 and R16 |
-| Static IR drop, bank share | 0.75% | 0.487% | S13 |
-| Static IR drop, top share | 2.25% | 1.65% VDD, 1.57% VSS | S14 |
-| Clock slew at every tree pin, SDC limit | 60 ps | bank 61.3 ps at SS at one pin (35.3 ps at TT in S13); top 96.1 ps at SS, 16 pins over | `make check-clock-slew` on R14 and R16 |
-| Idle power over full load | at most 15% | 10.4% (5.67 of 54.76 mW, standard cells) | `make check-idle-power` on R14 and R16 |
-| DRC, LVS | no marker | 0 at both levels, LVS passed | S13, S14 |
-| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R14 and R16 |
-| No control output unknown after reset, netlists | every output known | passed | `make check-xprop-netlist` on R14 and R16 |
-| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S13, S14 |
-| Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | S13 |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | S14 |
-| Cells as placed, whole design | about 112,000 (estimate) | 102,766 as sign-off counts placed cells (four banks of 17,988, top 30,814) | S13, S14 |
+| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +32.4 ps, TNS 0 | S15 |
+| Hold at FF, bank, extracted | slack >= 0 | +8.3 ps | S15 |
+| Setup at SS, top, extracted | slack >= 0 | -34.0 ps at 12 of 10,572 endpoints, TNS -120.3 ps; TT +131.9 ps, FF +217.7 ps | S17 |
+| Hold, top, extracted | slack >= 0 | +0.6 ps at worst (shift, FF); functional +18.8 ps at SS, +4.2 ps at FF | S17 |
+| Flat timing across both levels | slack >= 0 | setup at SS -38.7 ps, TNS -159.0 ps, 15 endpoints (into the banks -11.1 ps at 7, out of them +228.6 ps); hold at SS +22.2 ps, at FF +4.2 ps; shift setup +861.5 ps, hold +25.5 ps at SS, +10.3 ps at FF | `make flat-timing` on R19 and R21 |
+| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S15 and S17 |
+| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S15 and S17 |
+| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S15 and S17 |
+| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` at `bf2367e` |
+| SLVT share of cells | at most 32% | bank 23.4%, top 8.5%, whole 18.8% | `make check-vt-share` on R19 and R21 |
+| Bank utilization | 52% | 50.4% | S15 |
+| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R19 and R21 |
+| Static IR drop, bank share | 0.75% | 0.471% VDD, 0.487% VSS | S15 |
+| Static IR drop, top share | 2.25% | 1.65% VDD, 1.57% VSS | S17 |
+| Clock slew at every tree pin, SDC limit | 60 ps | bank 49.0 ps, top 53.1 ps at SS; no pin over at any corner or mode | `make check-clock-slew` on R19 and R21 |
+| Idle power over full load | at most 15% | 10.3% (5.67 of 55.15 mW, standard cells) | `make check-idle-power` on R19 and R21 |
+| DRC, LVS | no marker | 0 at both levels (sampled windows), LVS passed; the top's router left 2 M7 spacing markers at the `clk` pin | S15, S17, R21 |
+| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R19 and R21 |
+| No control output unknown after reset, netlists | every output known | passed | `make check-xprop-netlist` on R19 and R21 |
+| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S15, S17 |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | S15 |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | S17 |
+| Cells as placed, whole design | about 112,000 (estimate) | 104,182 as sign-off counts placed cells (four banks of 18,038, top 32,030) | S15, S17 |
 
 Memory figures rest on typical-only views and are estimates.
 
 Open, in the order of the next work:
 
-- The top's ECO round: its detailed routing stops with DRT-1231 at a pin
-  that the round did not touch. The round must also destroy the wires of
-  the nets around such a pin and route again. That round's hold and slew
-  buffers are what the top's open hold and transition misses need.
-- The top's clock slew: a repeater halfway along each bank trunk of 100 um
-  and more, and a split of the row output tree's upper net, since the kit's
-  rectangles-only metal rules out a wider clock rule.
-- The bank's root buffer input at 61.3 ps at SS: a larger port buffer or a
-  repeater on its 92 um wire. The bank rebuild that this needs also takes
-  out the clock library's uncalled `widen_clock_nets`.
-- The bank's hold margin at FF is +1.9 ps (S13). Flat timing read the top
-  level's hold at FF at +1.7 ps.
+- The top's setup at SS on the input paths from `wbreq_count` and
+  `wbrow_ready` (-34.0 ps in S17, -38.7 ps flat), and flat setup into
+  bank 1 (-11.1 ps). The ECO
+  round's hold repair put two buffers (130 ps) on such a path, whose
+  capture register is clocked 55 ps before the mean arrival that the
+  port budget counts from. The hold repair must leave setup margin on
+  paths from inputs, or those registers must move nearer the mean.
+- Four bank input pins over 100 ps of transition at SS (111.5 ps at
+  `u_bank3/op_addend[437]`), after the ECO round.
+- A rebuild of the top with the clock pins on even M7 tracks, which
+  removes the two M7 spacing markers at the `clk` pin (placement trial
+  only).
 - The locked planned sizes are twice the requirements' estimates
   (`signoff/pending`).
 
@@ -116,8 +119,8 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 13 minutes from a clean clone at 3
-threads beside a routing run, commit `103d2e1`):
+Test command (what `.ci/run` calls; 15 minutes from a clean clone beside a
+routing run, commit `11a178b`):
 
     make ci
 
