@@ -739,9 +739,10 @@ puts that buffer at the band's north edge, 78 um from the pin, and its
 output switches about 87 ps after the port at the slow corner. The banks'
 registers then switch about 115 ps after the top's undelayed mean. The
 top's own tree therefore hangs behind a chain of BUFx12 on the port
-buffer's net, one for every 22 ps of that lead. In run R16 five buffers put
-the banks' registers 29 ps before to 9 ps after the top's mean of 455 ps
-at the slow corner.
+buffer's net, one for every 22 ps of that lead. In run R21 five buffers put
+the north banks' registers 27 ps before and the south banks' 28 ps after
+the top's mean of 468 ps at the slow corner, the south banks later by the
+halfway buffer on their trunks.
 
 Long wires in the tree get a buffer halfway, as given in the following
 table.

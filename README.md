@@ -57,7 +57,7 @@ sign-off runs' recorded figures are in `runs/signoff.csv`.
 RTL freeze: the RTL was frozen at commit `0c66b8b`. Commit `2c04443`
 changed two top modules for a reason from the sign-off RTL comparison of
 S8 (a constant register bit in the clear walker, and the APB core's state
-machine, which synthesis re-encoded), and S10 and S14 found the comparison
+machine, which synthesis re-encoded), and S10, S14 and S17 found the comparison
 clean. The outlines are:
 
 | Level | Die (um) | Core (um) |
