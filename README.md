@@ -33,18 +33,17 @@ figures below come from those two commits.
   inside `make signoff`). Setup at SS misses by 34.0 ps at 12 endpoints,
   on paths from the writeback request and row output pins, the worst
   lengthened by two hold buffers of the ECO round, and 4 bank input pins
-  are over their 100 ps
-  transition limit at SS (111.5 ps at worst). Hold passes at every corner
-  and mode, as do static IR drop (1.65%), DRC, LVS, the RTL comparison and
-  the bank's verdict. S17 also failed on a pending row under which
+  are over their 100 ps transition limit at SS (111.5 ps at worst). Hold
+  passes at every corner and mode, as do static IR drop (1.65%), DRC, LVS,
+  the RTL comparison and the bank's verdict. S17 also failed on a pending row under which
   nothing failed and on the record of S14's figures. S18 repeated it on
   the same layout with the pending list of commit `83ecb4e` and
   `--record`, and gave **SIGNOFF OPEN** with 26 checks passed, open on
   slack and electrical.
 - Flat timing across both levels fails setup at SS by 38.7 ps (15
   endpoints: the same input paths, and 7 from `u_skid1` into bank 1 at
-  -11.1 ps); hold
-  passes at SS (+22.2 ps) and FF (+4.2 ps, shift +10.3 ps).
+  -11.1 ps); hold passes at SS (+22.2 ps) and FF (+4.2 ps, shift
+  +10.3 ps).
 - The own checks pass otherwise, the clock slew too for the first time:
   49.0 ps at worst in the bank and 53.1 ps at the top at SS, against 60 ps.
 - The top's detailed routing left two M7 spacing markers between the `clk`
@@ -99,13 +98,15 @@ Open, in the order of the next work:
 
 - The top's setup at SS on the input paths from `wbreq_count` and
   `wbrow_ready` (-34.0 ps in S17, -38.7 ps flat), and flat setup into
-  bank 1 (-11.1 ps). The ECO
-  round's hold repair put two buffers (130 ps) on such a path, whose
+  bank 1 (-11.1 ps). The ECO round's hold repair put two buffers (130 ps)
+  on such a path, whose
   capture register is clocked 55 ps before the mean arrival that the
   port budget counts from. The hold repair must leave setup margin on
   paths from inputs, or those registers must move nearer the mean.
 - Four bank input pins over 100 ps of transition at SS (111.5 ps at
   `u_bank3/op_addend[437]`), after the ECO round.
+- The ECO round inserted 1,153 hold buffers on R21 against 161 on R16,
+  for a cause not yet traced.
 - A rebuild of the top with the clock pins on even M7 tracks, which
   removes the two M7 spacing markers at the `clk` pin (placement trial
   only).
