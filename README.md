@@ -120,8 +120,8 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 15 minutes from a clean clone beside a
-routing run, commit `11a178b`):
+Test command (what `.ci/run` calls; 13 minutes from a clean clone, commit
+`07b6cd5`):
 
     make ci
 
