@@ -632,17 +632,20 @@ check-utilization:
 	CHECK_BANK_ODB=$(call STAGE_ODB,arf_bank) CHECK_TOP_ODB=$(call STAGE_ODB,geoduck_arf) \
 	  openroad -threads 1 -no_init -exit scripts/check_utilization.tcl
 
-# The east bank column moved out must fail the channel in both bank rows
+# The bank on its previous, taller outline must fail its utilization, and the
+# east bank column moved out must fail the channel in both bank rows
 check-utilization-bad:
 	rm -rf $(UTILIZATION_BAD)
 	mkdir -p $(UTILIZATION_BAD)
+	BAD_IN=$(call STAGE_ODB,arf_bank) BAD_OUT=$(UTILIZATION_BAD)/arf_bank_bad.odb \
+	  openroad -threads 1 -no_init -exit tests/cases/utilization_bad/make_bad_bank.tcl > $(UTILIZATION_BAD)/make_bad_bank.log 2>&1
 	BAD_IN=$(call STAGE_ODB,geoduck_arf) BAD_OUT=$(UTILIZATION_BAD)/geoduck_arf_bad.odb \
 	  openroad -threads 1 -no_init -exit tests/cases/utilization_bad/make_bad.tcl > $(UTILIZATION_BAD)/make_bad.log 2>&1
-	! CHECK_BANK_ODB=$(call STAGE_ODB,arf_bank) CHECK_TOP_ODB=$(UTILIZATION_BAD)/geoduck_arf_bad.odb \
+	! CHECK_BANK_ODB=$(UTILIZATION_BAD)/arf_bank_bad.odb CHECK_TOP_ODB=$(UTILIZATION_BAD)/geoduck_arf_bad.odb \
 	  openroad -threads 1 -no_init -exit scripts/check_utilization.tcl > $(UTILIZATION_BAD)/check.log 2>&1
 	while read -r line; do grep -qF "$$line" $(UTILIZATION_BAD)/check.log || { echo "missing: $$line"; exit 1; }; done \
 	  < tests/cases/utilization_bad/expected.txt
-	@echo "check_utilization failed on the east bank column moved out, as expected"
+	@echo "check_utilization failed on the taller bank and the east bank column moved out, as expected"
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation of the netlists

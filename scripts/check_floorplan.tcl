@@ -35,7 +35,7 @@ set macro_halo_um  1.9
 
 set targets [dict create \
   arf_bank {
-    utilization  {45.0 52.0}
+    utilization  {45.0 53.0}
     min_layer    M2
     max_layer    M6
     supply_layer M6

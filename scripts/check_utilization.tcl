@@ -12,7 +12,8 @@
 # between partitions must be at most 12 um wide. A gap that holds logic is
 # part of the top's own floorplan and is reported only.
 
-set bank_limit_pct 52.0
+set bank_target_pct 52.0
+set bank_band_pct   1.0
 set channel_um     12.0
 set partition      arf_bank
 set failures       0
@@ -87,8 +88,9 @@ proc utilization {block} {
 set bank [open_level arf_bank $::env(CHECK_BANK_ODB)]
 lassign [utilization $bank] percent used core fill
 puts [format "FIGURE utilization_arf_bank %.2f" $percent]
-verdict utilization_arf_bank [expr {$percent <= $bank_limit_pct}] \
-  [format "%.2f%% (%.1f of %.1f um2, %d fill cells left out), at most %.0f%%" $percent $used $core $fill $bank_limit_pct]
+verdict utilization_arf_bank [expr {abs($percent - $bank_target_pct) <= $bank_band_pct}] \
+  [format "%.2f%% (%.1f of %.1f um2, %d fill cells left out), target %.0f%% within %.0f point" \
+    $percent $used $core $fill $bank_target_pct $bank_band_pct]
 
 # ----------------------------------------------------------------------------
 # Top

@@ -49,10 +49,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 2,760 sites by 276 rows. The die is one row taller than the core at the
+# 2,760 sites by 267 rows, which puts the final layout's cells, taps and
+# macros at 52% of the core. The die is one row taller than the core at the
 # south and north edges, so the outer rails keep their vias.
-export DIE_AREA            = 0 0    149.04 75.06
-export CORE_AREA           = 0 0.27 149.04 74.79
+export DIE_AREA            = 0 0    149.04 72.63
+export CORE_AREA           = 0 0.27 149.04 72.36
 
 export POST_FLOORPLAN_TCL  = flow/lib/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = flow/arf_bank/floorplan.tcl

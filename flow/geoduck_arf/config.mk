@@ -47,13 +47,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Two bank widths and the channel across, 956 rows up. The die is one row
+# Two bank widths and the channel across, 938 rows up. The die is one row
 # taller than the core at the south and north edges, and 1.08 um wider at
 # the west and east edges, so that the core grid's M5 and M6 straps end
 # short of the port pins there (M6 spacing markers at the west pins, run
 # R5).
-export DIE_AREA            = 0    0    310.08 258.66
-export CORE_AREA           = 1.08 0.27 309.00 258.39
+export DIE_AREA            = 0    0    310.08 253.80
+export CORE_AREA           = 1.08 0.27 309.00 253.53
 
 export POST_FLOORPLAN_TCL  = flow/lib/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = flow/geoduck_arf/floorplan.tcl
