@@ -94,34 +94,42 @@ $(call STAMP,$(1))/cts.done: $(call STAMP,$(1))/cts.key $(call STAMP,$(1))/place
 	@touch $$@
 
 $(call STAMP,$(1))/route.key: $(call STAMP,$(1))/cts.key FORCE
-	@$(KEY) $$@ Routing flow/$(1)/config.mk $$< $$(wildcard flow/$(1)/route.tcl)
+	@$(KEY) $$@ Routing flow/$(1)/config.mk $$< flow/lib/global_route.tcl
 
 $(call STAMP,$(1))/route.done: $(call STAMP,$(1))/route.key $(call STAMP,$(1))/cts.done
 	@echo "== $(1): routing"
-	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-route
+	$(TIMED) $$@.seconds $(call ORFS,$(1)) PRE_GLOBAL_ROUTE_TCL=flow/lib/global_route.tcl do-route
 	cp $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_3_routed.odb
 	cp $(call RESULTS,$(1))/5_route.sdc $(call RESULTS,$(1))/5_3_routed.sdc
 	@touch $$@
 
-# The ECO round reads the routed database and writes the one that the
-# finish stage reads, so a rerun of the round starts from the routing again
+# The ECO rounds read the routed database and write the one that the finish
+# stage reads, so a rerun starts from the routing again. A round repairs the
+# misses of the extracted layout and routes the changed nets. A second round
+# judges the first one's new nets on their routed wires, and a third check
+# only reports what is left.
 $(call STAMP,$(1))/eco.key: $(call STAMP,$(1))/route.key FORCE
 	@$(KEY) $$@ Eco flow/$(1)/config.mk $$< flow/lib/eco.tcl $(3)
 
 $(call STAMP,$(1))/eco.done: $(call STAMP,$(1))/eco.key $(call STAMP,$(1))/route.done
-	@echo "== $(1): ECO round on the routed database"
-	$(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check ECO_STEP=check \
-	  ECO_ODB=5_3_routed.odb ECO_SDC=5_3_routed.sdc > build/$(1)/eco.log 2>&1
-	if [ "$$$$(cat $(call RESULTS,$(1))/5_4_eco.misses)" = 1 ]; then \
-	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair \
-	    ECO_ODB=5_3_routed.odb ECO_SDC=5_3_routed.sdc >> build/$(1)/eco.log 2>&1; \
-	  $(MAKE) --no-print-directory eco-route-$(1); \
-	  cp $(call RESULTS,$(1))/5_4_eco.odb $(call RESULTS,$(1))/5_route.odb; \
-	  cp $(call RESULTS,$(1))/5_4_eco.sdc $(call RESULTS,$(1))/5_route.sdc; \
-	else \
-	  cp $(call RESULTS,$(1))/5_3_routed.odb $(call RESULTS,$(1))/5_route.odb; \
-	  cp $(call RESULTS,$(1))/5_3_routed.sdc $(call RESULTS,$(1))/5_route.sdc; \
-	fi
+	@echo "== $(1): ECO rounds on the routed database"
+	cp $(call RESULTS,$(1))/5_3_routed.odb $(call RESULTS,$(1))/5_4_eco_in.odb
+	cp $(call RESULTS,$(1))/5_3_routed.sdc $(call RESULTS,$(1))/5_4_eco_in.sdc
+	: > build/$(1)/eco.log
+	for round in 1 2 3; do \
+	  echo "$(1): ECO check $$$$round"; \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$$$round ECO_STEP=check \
+	    ECO_ODB=5_4_eco_in.odb ECO_SDC=5_4_eco_in.sdc >> build/$(1)/eco.log 2>&1; \
+	  if [ "$$$$(cat $(call RESULTS,$(1))/5_4_eco.misses)" != 1 ] || [ $$$$round = 3 ]; then break; fi; \
+	  echo "$(1): ECO repair $$$$round"; \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_$$$$round ECO_STEP=repair \
+	    ECO_ODB=5_4_eco_in.odb ECO_SDC=5_4_eco_in.sdc >> build/$(1)/eco.log 2>&1; \
+	  $(MAKE) --no-print-directory eco-route-$(1) ECO_ROUND=$$$$round; \
+	  cp $(call RESULTS,$(1))/5_4_eco.odb $(call RESULTS,$(1))/5_4_eco_in.odb; \
+	  cp $(call RESULTS,$(1))/5_4_eco.sdc $(call RESULTS,$(1))/5_4_eco_in.sdc; \
+	done
+	cp $(call RESULTS,$(1))/5_4_eco_in.odb $(call RESULTS,$(1))/5_route.odb
+	cp $(call RESULTS,$(1))/5_4_eco_in.sdc $(call RESULTS,$(1))/5_route.sdc
 	@touch $$@
 
 # Detailed routing of the ECO round. A stop with DRT-1231 lists the pin, and
@@ -130,8 +138,8 @@ $(call STAMP,$(1))/eco.done: $(call STAMP,$(1))/eco.key $(call STAMP,$(1))/route
 eco-route-$(1):
 	: > $(call RESULTS,$(1))/5_4_eco.no_access
 	for attempt in 1 2 3 4; do \
-	  log=build/$(1)/eco_route_$$$$attempt.log; \
-	  if $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route ECO_STEP=route \
+	  log=build/$(1)/eco_route_$(ECO_ROUND)_$$$$attempt.log; \
+	  if $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$(ECO_ROUND) ECO_STEP=route \
 	      ECO_ODB=5_4_eco_grt.odb ECO_SDC=5_4_eco_grt.sdc \
 	      ECO_NO_ACCESS=$$$$(realpath $(call RESULTS,$(1))/5_4_eco.no_access) > $$$$log 2>&1; then \
 	    exit 0; \

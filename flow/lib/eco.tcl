@@ -2,9 +2,9 @@
 # eco.tcl : repair round on the routed database
 # ============================================================================
 
-# The round reads the routed database with extracted parasitics at both
+# A round reads the routed database with extracted parasitics at both
 # corners and repairs what the placement estimate missed: setup, hold, slew
-# and load. Changed cells are legalized, their nets rerouted, and the
+# and load. The flow runs up to two rounds and checks the result of each. Changed cells are legalized, their nets rerouted, and the
 # fillers put back. Without a miss the routed files pass through unchanged.
 # ECO_STEP check extracts and writes the verdict, ECO_STEP repair works on a
 # fresh copy of the database with that extraction's SPEF, since extraction
@@ -16,10 +16,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) $::env(ECO_SDC)
 source $::env(FASTROUTE_TCL)
-
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
@@ -39,6 +35,16 @@ proc ::eco_read_spef {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
   }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the saved SDC fixed at the clock step. The flow's SDC is sourced
+# again once the extracted parasitics are read, so that the round picks the
+# register and arrival that sign-off will.
+proc ::eco_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 proc ::eco_misses {} {
@@ -62,9 +68,13 @@ proc ::eco_repair {} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # Hold buffers can land ahead of long wires, so slew and load are
+  # repaired again after them. Their new nets carry no extracted wire, and
+  # the next round's extraction judges them.
   global_route -start_incremental
   repair_design_helper
   repair_timing_helper
+  repair_design_helper
   detailed_placement
 
   # Nets whose cells changed or moved lose their wires and are routed again
@@ -157,6 +167,7 @@ proc ::eco_route {} {
 set verdict $::env(RESULTS_DIR)/5_4_eco.misses
 if {$::env(ECO_STEP) eq "check"} {
   ::eco_extract
+  ::eco_constraints
   set misses [::eco_misses]
   if {!$misses} {
     utl::info FLW 9402 "eco: nothing to repair"
@@ -166,6 +177,7 @@ if {$::env(ECO_STEP) eq "check"} {
   close $channel
 } elseif {$::env(ECO_STEP) eq "repair"} {
   ::eco_read_spef
+  ::eco_constraints
   ::eco_misses
   ::eco_repair
 } else {
