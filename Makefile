@@ -546,11 +546,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Each run writes its figures into runs/signoff.csv, which is committed with
+# the run's records
 signoff-bank: $(call STAMP,arf_bank)/views.done
-	signoff run signoff/arf_bank.toml --out build/signoff/arf_bank
+	signoff run signoff/arf_bank.toml --out build/signoff/arf_bank --record
 
 signoff-top: $(call STAMP,geoduck_arf)/finish.done
-	signoff run signoff/geoduck_arf.toml --out build/signoff/geoduck_arf
+	signoff run signoff/geoduck_arf.toml --out build/signoff/geoduck_arf --record
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation

@@ -92,6 +92,18 @@ if {![llength $banks]} {
   stop "no instance of arf_bank in the top netlist"
 }
 
+# Bank ports stay as hierarchical pins (u_bank0/op_valid) on the flat nets
+set boundary [dict create]
+foreach bank $banks {
+  foreach {side direction} {in input out output} {
+    set pins [get_pins -quiet -of_objects [get_cells $bank] -filter "direction == $direction"]
+    if {![llength $pins]} {
+      stop "no $direction pins found on $bank, so its boundary cannot be timed"
+    }
+    dict set boundary $bank $side $pins
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -260,6 +272,117 @@ dict for {check min_max} [dict get $checks $corner] {
 }
 
 # ----------------------------------------------------------------------------
+# Bank boundary
+# ----------------------------------------------------------------------------
+
+# The port that a path crosses into (in) or out of (out) a bank. Path pins run
+# from the end back to the clock source, and a path launched in a bank first
+# enters it on its clock. The data therefore enter at the last crossing into
+# the bank and leave at the first crossing out of it.
+proc boundary_pin {path bank side} {
+  set found ""
+  set previous ""
+  set previous_inside 0
+  foreach pin [lreverse [$path pins]] {
+    set inside [expr {[string first $bank/ [get_full_name $pin]] == 0}]
+    if {$previous ne "" && $inside != $previous_inside} {
+      if {$side eq "in" && $inside} {
+        set found $pin
+      } elseif {$side eq "out" && !$inside && $found eq ""} {
+        set found $previous
+      }
+    }
+    set previous $pin
+    set previous_inside $inside
+  }
+  if {$found eq "" || [set net [$found net]] eq "NULL"} {
+    return ""
+  }
+
+  # The leaf pin's net inside the bank ends at the port
+  set direction [expr {$side eq "in" ? "input" : "output"}]
+  set port ""
+  set terms [$net term_iterator]
+  while {[$terms has_next]} {
+    set hpin [[$terms next] pin]
+    if {[get_property $hpin direction] eq $direction} {
+      set port $hpin
+    }
+  }
+  $terms finish
+  return $port
+}
+
+set results [dict create]
+set boundary_errors 0
+dict for {check min_max} [dict get $checks $corner] {
+  foreach bank $banks {
+    foreach side {in out} {
+      set ends [find_timing_paths -path_delay $min_max -through [dict get $boundary $bank $side] \
+        -group_path_count 1 -endpoint_path_count 1 -slack_max 1e30]
+      if {![llength $ends]} {
+        puts "FLAT ERROR $mode $corner: no $check path through the $side pins of $bank"
+        dict set results $bank $side $check [list ERROR "no path"]
+        incr boundary_errors
+        continue
+      }
+
+      # One end comes back for each path group
+      set worst [lindex $ends 0]
+      foreach end $ends {
+        if {[$end slack] < [$worst slack]} {
+          set worst $end
+        }
+      }
+      set port [boundary_pin [$worst path] $bank $side]
+      if {$port eq ""} {
+        stop "the worst $check path through the $side pins of $bank crosses none of them"
+      }
+      dict set results $bank $side $check [list [sta::time_sta_ui [$worst slack]] [get_full_name $port]]
+
+      set title "$check, $bank $side pins"
+      if {$tag ne ""} {
+        set title "$title, $tag"
+      }
+      set channel [open $path_file a]
+      puts $channel "\n[string repeat = 78]\n$title\n[string repeat = 78]"
+      close $channel
+      report_checks -path_delay $min_max -through $port -to [$worst pin] -group_path_count 1 \
+        -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pin fanout} \
+        -digits 1 >> $path_file
+    }
+  }
+}
+
+set channel [open $report_dir/bank_boundary.txt w]
+puts $channel "bank boundary, mode $mode, corner $corner[expr {$tag eq "" ? "" : ", $tag"}]"
+puts $channel "worst slack of the paths through each bank's input (in) and output (out) pins"
+if {![dict exists $checks $corner setup]} {
+  puts $channel "setup is checked at the slow corner only"
+}
+puts $channel ""
+puts $channel [format "%-6s %-6s %-8s %-4s %9s  %-24s %9s  %s" \
+  mode corner bank side setup_ps setup_pin hold_ps hold_pin]
+foreach bank $banks {
+  foreach side {in out} {
+    set columns {}
+    foreach check {setup hold} {
+      if {![dict exists $results $bank $side $check]} {
+        lappend columns - -
+        continue
+      }
+      lassign [dict get $results $bank $side $check] slack pin
+      if {[string is double -strict $slack]} {
+        set slack [format %.1f $slack]
+      }
+      lappend columns $slack $pin
+    }
+    puts $channel [format "%-6s %-6s %-8s %-4s %9s  %-24s %9s  %s" $mode $corner $bank $side {*}$columns]
+  }
+}
+close $channel
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
@@ -276,7 +399,35 @@ foreach row $rows {
   }
   puts $summary $line
 }
+
+# One line a bank, worst slack in ps on each side
+foreach bank $banks {
+  set parts {}
+  foreach check {setup hold} {
+    if {![dict exists $results $bank in $check]} {
+      continue
+    }
+    set sides {}
+    foreach side {in out} {
+      set slack [lindex [dict get $results $bank $side $check] 0]
+      lappend sides "$side [expr {[string is double -strict $slack] ? [format %.1f $slack] : $slack}]"
+    }
+    lappend parts "$check [join $sides {, }]"
+  }
+  set line [format "%-6s %-6s %-6s %-12s %s ps" $mode $corner bank $bank [join $parts {; }]]
+  if {$tag ne ""} {
+    set line "$line   $tag"
+  }
+  puts $summary $line
+}
 close $summary
 
-puts "FLAT RESULT $mode $corner [expr {$failures ? "FAIL" : "PASS"}][expr {$tag eq "" ? "" : ", $tag"}]"
-exit [expr {$failures ? 1 : 0}]
+if {$boundary_errors} {
+  set verdict ERROR
+} elseif {$failures} {
+  set verdict FAIL
+} else {
+  set verdict PASS
+}
+puts "FLAT RESULT $mode $corner $verdict[expr {$tag eq "" ? "" : ", $tag"}]"
+exit [expr {$boundary_errors ? 2 : $failures ? 1 : 0}]

@@ -77,7 +77,7 @@ foreach bank [get_cells u_bank*] {
 }
 set bank_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $bank_latency}]
 set lag   [expr {$bank_arrival - $top_latency}]
-set count [expr {max(0, int($lag / 22.0))}]
+set count [expr {max(1, int($lag / 22.0))}]
 utl::info FLW 9211 [format "clock_tree: bank registers at %.1f ps, top mean %.1f ps, %d delay buffers" \
   $bank_arrival $top_latency $count]
 
@@ -107,9 +107,172 @@ foreach iterm $loads {
 global_connect
 detailed_placement
 
+# ----------------------------------------------------------------------------
+# Bank and top arrival balance
+# ----------------------------------------------------------------------------
+
+# One set of bank budgets holds in all four placements only if every bank's
+# registers switch with the top's. The north banks sit next to the clock
+# port and the south banks' trunks run over 100 um further (u_bank0 and
+# u_bank1 at 441 ps, u_bank2 and u_bank3 at 496 ps against the top's 468 ps
+# at SS, run R21). The earliest of the top and the four banks therefore
+# gets one more buffer ahead of its branch, until all five are within the
+# tolerance of the latest at the slow corner. A buffer that overshoots is
+# tried again at each smaller size, and the size nearest the latest stays.
+set balance_tolerance 4.0
+set balance_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+set ::bank_latencies {}
+foreach corner $::env(CORNERS) {
+  set channel [open $::env(BANK_VIEWS)/arf_bank_${corner}.latency]
+  dict set ::bank_latencies $corner [string trim [read $channel]]
+  close $channel
+}
+
+# Register arrival of a branch at one corner: the top's mean, or a bank's
+# clock pin plus the bank's own latency, both midway between early and late
+proc branch_arrival {branch corner} {
+  if {$branch eq "top"} {
+    return [mean_clock_arrival clk $corner]
+  }
+  # Arrivals are read from the search, which a slack query brings up to date
+  sta::worst_slack_cmd max
+  set vertex [lindex [[lindex [get_pins $branch/clk] 0] vertices] 0]
+  set times  [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[sta::time_sta_ui [dict get $times clk $corner]] + [dict get $::bank_latencies $corner]}]
+}
+
+# First buffer of a branch, ahead of which a delay buffer goes in
+proc branch_head {branch} {
+  if {$branch eq "top"} {
+    return [[ord::get_db_block] findInst clkdelay_0]
+  }
+  return [[ord::get_db_block] findInst clkmacro_${branch}_0]
+}
+
+# A buffer between the branch's first buffer and the net that feeds it
+proc insert_ahead {head cell name} {
+  set block  [ord::get_db_block]
+  set input  [$head findITerm A]
+  set source [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  lassign [$head getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc remove_ahead {buffer head} {
+  set source [[$buffer findITerm A] getNet]
+  set net    [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $source
+  odb::dbNet_destroy $net
+}
+
+set branches [concat top [lmap bank [get_cells u_bank*] {get_full_name $bank}]]
+set settled  {}
+for {set step 0} {$step < 24} {incr step} {
+  estimate_parasitics -placement
+  set times {}
+  foreach branch $branches {
+    dict set times $branch [branch_arrival $branch slow]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $times]]
+  set earliest ""
+  foreach branch $branches {
+    if {$branch in $settled} {
+      continue
+    }
+    if {$earliest eq "" || [dict get $times $branch] < [dict get $times $earliest]} {
+      set earliest $branch
+    }
+  }
+  if {$earliest eq "" || $latest - [dict get $times $earliest] <= $balance_tolerance} {
+    break
+  }
+
+  set gap    [expr {$latest - [dict get $times $earliest]}]
+  set head   [branch_head $earliest]
+  set name   clkbalance_${step}
+  set buffer [insert_ahead $head [lindex $balance_cells 0] $name]
+  estimate_parasitics -placement
+  set best_cell  [lindex $balance_cells 0]
+  set best_error [expr {abs($latest - [branch_arrival $earliest slow])}]
+  if {[branch_arrival $earliest slow] > $latest} {
+    foreach cell [lrange $balance_cells 1 end] {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set error [expr {abs($latest - [branch_arrival $earliest slow])}]
+      if {$error < $best_error} {
+        set best_cell  $cell
+        set best_error $error
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+  }
+  if {$best_error >= $gap} {
+    remove_ahead $buffer $head
+    lappend settled $earliest
+    utl::info FLW 9221 [format "clock_tree: %s stays %.1f ps before the latest branch" $earliest $gap]
+    continue
+  }
+  utl::info FLW 9222 [format "clock_tree: %s behind %s (%s), %.1f ps from the latest branch, was %.1f" \
+    $earliest $name $best_cell $best_error $gap]
+}
+
+# The smallest added buffer takes about 15 ps at SS, so a bank can stay up to
+# that much early. Its last buffer, which drives only the short wire to the
+# bank's clock pin, is then downsized to the size that brings it nearest,
+# as long as the pin's slew stays under 45 ps.
+set trim_cells {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+estimate_parasitics -placement
+set times {}
+foreach branch $branches {
+  dict set times $branch [branch_arrival $branch slow]
+}
+set latest [tcl::mathfunc::max {*}[dict values $times]]
+foreach branch [lrange $branches 1 end] {
+  set gap [expr {$latest - [dict get $times $branch]}]
+  if {$gap <= 1.0} {
+    continue
+  }
+  set last       [[ord::get_db_block] findInst clkmacro_${branch}_1]
+  set best_cell  [[$last getMaster] getName]
+  set best_error $gap
+  foreach cell $trim_cells {
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set error [expr {abs($latest - [branch_arrival $branch slow])}]
+    set slew  [get_property [lindex [get_pins $branch/clk] 0] slew_max]
+    if {$error < $best_error && $slew <= 45.0} {
+      set best_cell  $cell
+      set best_error $error
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best_cell]
+  utl::info FLW 9224 [format "clock_tree: %s with %s at its pins, %.1f ps from the latest branch, was %.1f" \
+    $branch $best_cell $best_error $gap]
+}
+global_connect
+detailed_placement
+
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  foreach branch $branches {
+    utl::info FLW 9223 [format "clock_tree: %s registers at %.1f ps at the %s corner" \
+      $branch [branch_arrival $branch $corner] $corner]
+  }
+}
 set top_latency [mean_clock_arrival clk slow]
 utl::info FLW 9212 [format "clock_tree: top mean arrival %.1f ps behind the delay buffers" $top_latency]
 
@@ -140,10 +303,12 @@ clock_tree::upsize_slow_drivers 45 "clkport_*"
 detailed_placement
 estimate_parasitics -placement
 
-foreach bank [get_cells u_bank*] {
-  set arrival [get_property [get_pins [get_full_name $bank]/clk] arrival_max_rise]
-  utl::info FLW 9208 [format "clock_tree: %s registers at %.1f ps against the top's mean %.1f ps" \
-    [get_full_name $bank] [expr {$arrival + $bank_latency}] $top_latency]
+foreach corner $::env(CORNERS) {
+  set top_mean [branch_arrival top $corner]
+  foreach branch [lrange $branches 1 end] {
+    utl::info FLW 9208 [format "clock_tree: %s registers at %.1f ps against the top's mean %.1f ps at the %s corner" \
+      $branch [branch_arrival $branch $corner] $top_mean $corner]
+  }
 }
 
 report_clock_skew -setup
