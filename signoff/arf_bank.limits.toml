@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 31000
 
 [timing]
 
@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_32x46 = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 10900

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 44000
 
 [timing]
 
@@ -139,3 +139,7 @@ min = 1000
 [[goal]]
 figure = "bench_writeback_rows_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 79000
