@@ -526,6 +526,24 @@ bump-sources: $(call STAMP,geoduck_arf)/floorplan.done
 	  openroad -no_init -exit scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+.PHONY: report-hold-buffers
+
+# Hold buffers of each level by the stage that inserted them and the
+# endpoints that they delay, for the run records
+report-hold-buffers: $(call STAMP,arf_bank)/finish.done $(call STAMP,geoduck_arf)/finish.done
+	@mkdir -p build/reports
+	for level in arf_bank geoduck_arf; do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  HOLD_DATABASES="$$results/4_cts.odb $$results/5_1_grt.odb $$results/5_3_routed.odb $$results/6_final.odb" \
+	  HOLD_REPORT=build/reports/hold_buffers_$$level.txt \
+	    openroad -threads 1 -no_init -exit scripts/report_hold_buffers.tcl > build/reports/hold_buffers_$$level.log 2>&1; \
+	  tail -1 build/reports/hold_buffers_$$level.log; \
+	done
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -491,18 +491,18 @@ has 20 chains in all. No chain ends on the first stage of a synchronizer.
 7.1 Outline
 -----------
 
-The die is a rectangle of 310.08 um by 258.66 um (1.20:1). A bank sits in
-each corner, and a band about 108 um high runs across the middle. The outline
+The die is a rectangle of 310.08 um by 253.80 um (1.22:1), 78,698 um2. A bank
+sits in each corner, and a band about 108 um high runs across the middle. The outline
 follows from the bank size, as given in the following table.
 
 ============ ==================================================== ==========
 Dimension    Sum (um)                                             Total (um)
 ============ ==================================================== ==========
 Width        1.08 + 149.04 (bank) + 9.81 + 149.04 (bank) + 1.11   310.08
-Height       75.06 (bank) + 108.54 (band) + 75.06                 258.66
+Height       72.63 (bank) + 108.54 (band) + 72.63                 253.80
 ============ ==================================================== ==========
 
-The core runs from x 1.08 to 309.00 and y 0.27 to 258.39. Its west and east
+The core runs from x 1.08 to 309.00 and y 0.27 to 253.53. Its west and east
 edges stand inside the die so that the core grid's straps end short of the
 port pins. The two bank columns are 9.81 um apart, and that plain channel is
 the only one, inside the limit of 12 um. The east banks stand up to 36 nm
@@ -511,7 +511,9 @@ on the top's M3 tracks. The band must hold the two staging buffers, which
 stand one above the other (93.6 um) at its east end. The plan's bank was 79 um
 high for 24,000 cells. The first synthesis gave about 15,300 cells, so the
 bank's port strip was cut at trial placement to keep the bank near its
-utilization target, and the band took the height that this freed.
+utilization target, and the band took the height that this freed. At RTL
+freeze the bank lost nine more rows, so that the final layout fills 52% of
+its core, and the die shrank by their height twice.
 
 7.2 Regions
 -----------
@@ -522,26 +524,26 @@ um from the southwest corner.
 ================= ======================== ============================================
 Region            Place (x, y)             Contents
 ================= ======================== ============================================
-``u_bank0``       0-149, 184-259           port edge facing the band, R0
-``u_bank1``       161-310, 184-259         port edge facing the band, MY
-``u_bank2``       0-149, 0-75              port edge facing the band, MX
-``u_bank3``       161-310, 0-75            port edge facing the band, R180
-band west         0-80, 75-184             accumulate pins, skid buffers, arbiter
-band middle       80-230, 75-184           crossbar spine, per-bank selects under each
+``u_bank0``       0-149, 181-254           port edge facing the band, R0
+``u_bank1``       161-310, 181-254         port edge facing the band, MY
+``u_bank2``       0-149, 0-73              port edge facing the band, MX
+``u_bank3``       161-310, 0-73            port edge facing the band, R180
+band west         0-80, 73-181             accumulate pins, skid buffers, arbiter
+band middle       80-230, 73-181           crossbar spine, per-bank selects under each
                                            bank's pins, return crossbar, converters
-band east         230-310, 75-184          staging buffers stacked with pins facing
+band east         230-310, 73-181          staging buffers stacked with pins facing
                                            west, row output registers, writeback pins
-north channel     149-161, 184-259         APB, clock, reset and scan pins, with the
+north channel     149-161, 181-254         APB, clock, reset and scan pins, with the
                                            APB block at its south end
 ================= ======================== ============================================
 
 7.3 Bank
 --------
 
-Each bank is 149.04 um by 75.06 um. Eight macro stacks stand along its outer edge.
+Each bank is 149.04 um by 72.63 um. Eight macro stacks stand along its outer edge.
 Each stack is a 128x64 regfile above its lane's 32x46 regfile, in mirrored
 pairs with pin edges facing a shared logic channel that holds the datapath of
-two lanes. The 24 um strip along the port edge holds the port registers, the
+two lanes. The 22 um strip along the port edge holds the port registers, the
 return register and the control. The bank's dimensions add up as given in the
 following table.
 
@@ -549,7 +551,7 @@ following table.
 Dimension                Sum (um)                        Total (um)
 ======================== =============================== ==========
 Stack height             33.60 + 16.80                   50.40
-Bank height              50.40 + 24.1 (port strip)       74.5 of 75.06
+Bank height              50.40 + 21.69 (port strip)      72.09 of 72.63
 Pair width               8.36 + 20 (channel) + 8.36      36.72
 Bank width               4 pairs of 36.72                146.9 of 149.04
 ======================== =============================== ==========
@@ -607,14 +609,16 @@ the core as the bank outline.
 ============================================ ============
 Item                                         Area (um2)
 ============================================ ============
-Bank core, 149.04 x 74.52                    11,106
+Bank core, 149.04 x 72.09                    10,744
 Macros, 8 x (8.36 x 33.60 + 6.08 x 16.80)    3,064
-Cells, taps and macros at 52%                5,775
-Left for cells and taps                      2,711
+Cells, taps and macros at 52%                5,587
+Left for cells and taps                      2,523
 ============================================ ============
 
-The first synthesis gave about 15,300 cells, and placement left 47% with
-room for the clock tree and hold buffers still to come. Utilization at the top is what the outline
+The first synthesis gave about 15,300 cells. The first full pass ended at
+5,593 um2 of cells, taps and macros in a core of 11,106 um2 (50.4%), and the
+core was cut to 267 rows to bring that to 52%. The own utilization check
+holds the final bank to 52% within one point. Utilization at the top is what the outline
 leaves, and it is reported, not set.
 
 8 Power Grid
