@@ -526,6 +526,21 @@ bump-sources: $(call STAMP,geoduck_arf)/floorplan.done
 	  openroad -no_init -exit scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff handoff-check-bad
+
+# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff,
+# from the final databases and the sign-off runs' extraction, so after
+# make signoff. It fails naming every view that is missing or empty.
+handoff: $(call STAMP,arf_bank)/views.done $(call STAMP,geoduck_arf)/finish.done
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-views NUM_CORES=$(NUM_CORES) HANDOFF_CORES=$(NUM_CORES)
+
+handoff-check-bad:
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check-bad
+
+# ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
 

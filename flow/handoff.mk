@@ -48,11 +48,17 @@ HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(le
 
 # Every view that can be built is built, and the check then names each one
 # that is missing
+HANDOFF_PASSED = FLOW_HOME BUILD PYTHON_EXE HANDOFF_DIR HANDOFF_WORK HANDOFF_CORES \
+                 HANDOFF_MODEL_SDC_arf_bank HANDOFF_MODEL_SDC_geoduck_arf
+
 handoff-views:
 	@built=0; \
-	$(MAKE) --no-print-directory -k -f $(HANDOFF_MK) handoff-files || built=$$?; \
-	flow/lib/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_VIEWS); \
-	if [ $$built != 0 ]; then echo "HANDOFF FAIL: a hand-off step failed, see above"; exit 1; fi
+	$(MAKE) --no-print-directory -k -f $(HANDOFF_MK) handoff-files \
+	  $(foreach name,$(HANDOFF_PASSED),$(name)=$($(name))) || built=$$?; \
+	checked=0; \
+	flow/lib/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_VIEWS) || checked=$$?; \
+	if [ $$built != 0 ]; then echo "HANDOFF FAIL: a hand-off step failed, see above"; fi; \
+	[ $$built = 0 ] && [ $$checked = 0 ]
 
 handoff-files: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
@@ -155,16 +161,20 @@ $(foreach mode,$(HANDOFF_MODES),\
 # Check on a bad folder
 # ----------------------------------------------------------------------------
 
-# A folder with the top's GDS empty and every other view missing must fail,
-# and name both faults
+# A folder with the top's GDS empty, one constraint file that still names a
+# reference pin and every other view missing must fail, and name all three
+# faults
 HANDOFF_BAD = $(HANDOFF_WORK)/check_bad
 
 handoff-check-bad:
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/views
 	touch $(HANDOFF_BAD)/views/geoduck_arf.gds
+	echo 'set_input_delay 400 -clock clk -reference_pin [get_pins {u_skid0.entry0[18]$$_DFF_P_/CLK}] [get_ports acc0_valid]' \
+	  > $(HANDOFF_BAD)/views/geoduck_arf_func_slow.sdc
 	! flow/lib/handoff_check.sh $(HANDOFF_BAD)/views $(HANDOFF_VIEWS) > $(HANDOFF_BAD)/check.log 2>&1
 	grep -Fx "HANDOFF FAIL empty geoduck_arf.gds" $(HANDOFF_BAD)/check.log
+	grep -Fx "HANDOFF FAIL reference pin or source command in geoduck_arf_func_slow.sdc" $(HANDOFF_BAD)/check.log
 	grep -Fx "HANDOFF FAIL missing arf_bank.lef" $(HANDOFF_BAD)/check.log
 	grep -E "^HANDOFF FAIL: $(words $(HANDOFF_VIEWS)) of $(words $(HANDOFF_VIEWS)) views" $(HANDOFF_BAD)/check.log
-	@echo "handoff_check failed on the empty and missing views, as expected"
+	@echo "handoff_check failed on the empty, the unresolved and the missing views, as expected"

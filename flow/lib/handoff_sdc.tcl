@@ -27,6 +27,10 @@ source $sdc_file
 set raw_file $::env(RESULTS_DIR)/${design}_${mode}_raw.sdc
 write_sdc -no_timestamp $raw_file
 
+# Exceptions after the last port delay leave no arrivals until the next
+# timing update
+worst_slack -max
+
 # ----------------------------------------------------------------------------
 # Reference pins to plain delays
 # ----------------------------------------------------------------------------
@@ -63,6 +67,7 @@ foreach corner $corners {
   set text($corner) {}
 }
 set latencies {}
+set references {}
 set resolved 0
 foreach line $lines {
   if {![regexp $pattern $line -> command direction budget options name ports]} {
@@ -85,6 +90,7 @@ foreach line $lines {
     set sides {min max}
   }
   set pin [get_pins $name]
+  dict set references $clock $name
   foreach side $sides {
     set key [list $name $clock $edge $side]
     if {![dict exists $latencies $key]} {
@@ -119,7 +125,10 @@ foreach corner $corners {
   set view_file $view_dir/${design}_${mode}_${corner}.sdc
   set channel [open $view_file w]
   puts $channel "# [file tail $view_file] : written by flow/lib/handoff_sdc.tcl from $sdc_file"
-  puts $channel "# Port delays include the $corner corner's clock latency at the reference register on the final layout."
+  puts $channel "# Port delays hold the $corner corner's clock latency at these registers of the final layout:"
+  dict for {clock name} $references {
+    puts $channel [format "#   %-6s %s" $clock $name]
+  }
   puts $channel $body
   close $channel
 }
