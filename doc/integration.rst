@@ -47,17 +47,19 @@ conditions.
 ======
 
 The pins lie on three edges, as given in the following table. The south edge
-has no pins.
+has no pins. Spans are those of the placement, from the die's southwest
+corner.
 
-========= ======================= ======= =====================================
-Edge      Span (um)               Pins    Interfaces
-========= ======================= ======= =====================================
-west      y 77 to 182             1,064   ``acc0_*``, ``acc1_*``
-east      y 77 to 182             287     ``wbreq_*``, ``wbrow_*``
-north     x 150 to 160            127     APB, clocks, resets, scan
-========= ======================= ======= =====================================
+========= ======================= ============ ======= ==============================
+Edge      Span (um)               Layers       Pins    Interfaces
+========= ======================= ============ ======= ==============================
+west      y 75 to 179             M4, M6       1,064   ``acc0_*``, ``acc1_*``
+east      y 75 to 179             M4, M6       287     ``wbreq_*``, ``wbrow_*``
+north     x 150 to 160            M5, M7       127     APB, clocks, resets, scan
+========= ======================= ============ ======= ==============================
 
-The LEF abstract gives the place and layer of each pin.
+``clk`` and ``pclk`` are on M7 near the middle of the north span. The LEF
+abstract gives the place and layer of each pin.
 
 4 Clocks and Resets
 ===================
@@ -98,28 +100,61 @@ measured from the bump sites. The analysis takes 2.0 mW for each
 each ``fakeram7_64x256``, 95.6 mW of macro power in all. At idle the
 standard-cell power is at most 15% of its value under the sustained workload.
 
-6 Hand-off Views
+6 Scan and Test Mode
+====================
+
+Every register is a scan register, and ASAP7's scan flops have no
+asynchronous reset. The block has 20 scan chains on ``scan_in[19:0]`` and
+``scan_out[19:0]``, as given in the following table. A chain never changes
+clock. The scan flop has only an inverted output, so each register inverts
+the shifted data, and a chain of odd length delivers it inverted. The
+netlist gives each chain's order.
+
+=================== ============ ===========================
+Chains              Clock        Registers
+=================== ============ ===========================
+0 to 2              ``clk``      top
+3                   ``pclk``     top, APB bus side
+4 to 19             ``clk``      four chains in each bank
+=================== ============ ===========================
+
+In shift mode the parent holds ``scan_en`` and ``test_mode`` at 1 and runs
+``clk`` and ``pclk`` at 10 ns. ``test_mode`` opens every clock gate and
+bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` act directly
+in test. The scan ports are timed against a budget of 5.0 ns in shift mode.
+In functional mode both pins are held at 0.
+
+7 Hand-off Views
 ================
 
-The Makefile builds the hand-off views from a clean checkout with the
-installed tools. They are listed in the following table. None of them is kept
-in the repository.
+``make signoff`` builds both levels from a clean checkout with the installed
+tools, and ``make handoff`` then writes the hand-off views into
+``build/handoff``. The views are listed in the following table, and none of
+them is kept in the repository. ``NAME`` is ``geoduck_arf`` or ``arf_bank``.
 
-======================== =========================================================
-View                     Contents
-======================== =========================================================
-GDS                      the block with the four banks
-LEF                      abstract of the block, and of ``arf_bank``
-Liberty                  timing model of the block at the slow and fast corners
-Netlist                  Verilog netlist of both levels
-SPEF                     extracted parasitics of both levels
-SDC                      constraints for modes func and shift
-Budgets                  the port budgets of ``arf_bank``
-Reports                  flat timing across both levels, writeback latency,
-                         idle power
-======================== =========================================================
+============================== =================================================
+File                           Contents
+============================== =================================================
+``NAME.gds``                   the sign-off GDS, the top with the four banks
+``NAME.lef``                   abstract with pins, obstructions and supply pins
+``NAME_CORNER.lib``            timing model at the slow, typical and fast
+                               corners, each written in a session of its own
+``NAME.v``                     final netlist with the scan chains
+``NAME_CORNER.spef``           the sign-off extraction, one rule set for all
+                               three corners
+``NAME_MODE_CORNER.sdc``       constraints of modes func and shift at each
+                               corner, with the port budgets as numbers
+============================== =================================================
 
-7 Known Limits
+The timing models are written without port drivers, so that no arc carries
+the driving cell's delay. Every arc that passes through one of the three
+memories rests on their typical-only view and is an estimate. The port
+budgets of the constraints count from the mean clock arrival at the final
+layout, which differs between corners, so each corner has its own file.
+The bank's budgets, the flat timing reports and the measured latency and
+idle power are given in the Geoduck-ARF Specification and the run records.
+
+8 Known Limits
 ==============
 
 * The three memories are the kit's fake macros with a typical timing view
