@@ -118,7 +118,9 @@ detailed_placement
 # at SS, run R21). The earliest of the top and the four banks therefore
 # gets one more buffer ahead of its branch, until all five are within the
 # tolerance of the latest at the slow corner. A buffer that overshoots is
-# tried again at each smaller size, and the size nearest the latest stays.
+# tried again at each smaller size, and the size nearest the latest stays,
+# but never one that passes the latest by more than the tolerance, since
+# every other branch would then chase it.
 set balance_tolerance 4.0
 set balance_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
@@ -203,27 +205,30 @@ for {set step 0} {$step < 24} {incr step} {
   set head   [branch_head $earliest]
   set name   clkbalance_${step}
   set buffer [insert_ahead $head [lindex $balance_cells 0] $name]
-  estimate_parasitics -placement
-  set best_cell  [lindex $balance_cells 0]
-  set best_error [expr {abs($latest - [branch_arrival $earliest slow])}]
-  if {[branch_arrival $earliest slow] > $latest} {
-    foreach cell [lrange $balance_cells 1 end] {
+  set best_cell  ""
+  set best_error $gap
+  foreach cell $balance_cells {
+    if {$cell ne [lindex $balance_cells 0]} {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
-      estimate_parasitics -placement
-      set error [expr {abs($latest - [branch_arrival $earliest slow])}]
-      if {$error < $best_error} {
-        set best_cell  $cell
-        set best_error $error
-      }
     }
-    $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+    estimate_parasitics -placement
+    set arrival [branch_arrival $earliest slow]
+    set error   [expr {abs($latest - $arrival)}]
+    if {$arrival <= $latest + $balance_tolerance && $error < $best_error} {
+      set best_cell  $cell
+      set best_error $error
+    }
+    if {$arrival <= $latest} {
+      break
+    }
   }
-  if {$best_error >= $gap} {
+  if {$best_cell eq ""} {
     remove_ahead $buffer $head
     lappend settled $earliest
     utl::info FLW 9221 [format "clock_tree: %s stays %.1f ps before the latest branch" $earliest $gap]
     continue
   }
+  $buffer swapMaster [[ord::get_db] findMaster $best_cell]
   utl::info FLW 9222 [format "clock_tree: %s behind %s (%s), %.1f ps from the latest branch, was %.1f" \
     $earliest $name $best_cell $best_error $gap]
 }
