@@ -7,18 +7,18 @@ arf_bank,bench_steady_end_ns,3865
 arf_bank,bench_steady_start_ns,779
 arf_bank,bench_writeback_port_latency_cycles,11
 arf_bank,bench_writeback_rows_per_kcycle,500
-arf_bank,cell_area_um2,2472.48
-arf_bank,core_area_um2,11106.5
-arf_bank,die_area_um2,11186.9
+arf_bank,cell_area_um2,2473.79
+arf_bank,core_area_um2,10744.3
+arf_bank,die_area_um2,10824.8
 arf_bank,excepted_endpoints,0
 arf_bank,exceptions,4
-arf_bank,hold_slack_ns,0.008289
+arf_bank,hold_slack_ns,0.007724
 arf_bank,period_ns,1
-arf_bank,power_mw,119.034
-arf_bank,setup_slack_ns,0.032403
+arf_bank,power_mw,119.006
+arf_bank,setup_slack_ns,0.019488
 arf_bank,synth_cells,15293
 arf_bank,timed_endpoints,15654
-arf_bank,wire_length_um,153172
+arf_bank,wire_length_um,151891
 geoduck_arf,bench_accumulates_per_kcycle,2000
 geoduck_arf,bench_chain_adds_per_kcycle,1000
 geoduck_arf,bench_idle_end_ns,6383
