@@ -28,7 +28,11 @@ set_max_transition 60 -clock_path [all_clocks]
 # Port drivers
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing models are written without drivers, because
+# write_timing_model would count the clock driver into every arc.
+if {![info exists ::arf_timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk
