@@ -117,10 +117,10 @@ detailed_placement
 # u_bank1 at 441 ps, u_bank2 and u_bank3 at 496 ps against the top's 468 ps
 # at SS, run R21). The earliest of the top and the four banks therefore
 # gets one more buffer ahead of its branch, until all five are within the
-# tolerance of the latest at the slow corner. A buffer that overshoots is
-# tried again at each smaller size, and the size nearest the latest stays,
-# but never one that passes the latest by more than the tolerance, since
-# every other branch would then chase it.
+# tolerance at the slow corner. A buffer that overshoots the latest branch
+# is tried again at each smaller size, and the size that leaves the least
+# spread between all five stays. A buffer that narrows nothing is taken out
+# again, since every other branch would then chase it.
 set balance_tolerance 4.0
 set balance_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
@@ -179,14 +179,27 @@ proc remove_ahead {buffer head} {
   odb::dbNet_destroy $net
 }
 
-set branches [concat top [lmap bank [get_cells u_bank*] {get_full_name $bank}]]
-set settled  {}
-for {set step 0} {$step < 24} {incr step} {
+proc branch_times {branches} {
   estimate_parasitics -placement
   set times {}
   foreach branch $branches {
     dict set times $branch [branch_arrival $branch slow]
   }
+  return $times
+}
+
+proc spread {times} {
+  return [expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}]
+}
+
+set branches [concat top [lmap bank [get_cells u_bank*] {get_full_name $bank}]]
+set settled  {}
+set trimmed  [dict create top {}]
+for {set index 0} {$index < $count - 1} {incr index} {
+  dict lappend trimmed top clkdelay_$index
+}
+for {set step 0} {$step < 24} {incr step} {
+  set times  [branch_times $branches]
   set latest [tcl::mathfunc::max {*}[dict values $times]]
   set earliest ""
   foreach branch $branches {
@@ -197,7 +210,7 @@ for {set step 0} {$step < 24} {incr step} {
       set earliest $branch
     }
   }
-  if {$earliest eq "" || $latest - [dict get $times $earliest] <= $balance_tolerance} {
+  if {$earliest eq "" || [spread $times] <= $balance_tolerance} {
     break
   }
 
@@ -205,18 +218,18 @@ for {set step 0} {$step < 24} {incr step} {
   set head   [branch_head $earliest]
   set name   clkbalance_${step}
   set buffer [insert_ahead $head [lindex $balance_cells 0] $name]
-  set best_cell  ""
-  set best_error $gap
+  set best_cell   ""
+  set best_spread [spread $times]
   foreach cell $balance_cells {
     if {$cell ne [lindex $balance_cells 0]} {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
     }
     estimate_parasitics -placement
     set arrival [branch_arrival $earliest slow]
-    set error   [expr {abs($latest - $arrival)}]
-    if {$arrival <= $latest + $balance_tolerance && $error < $best_error} {
-      set best_cell  $cell
-      set best_error $error
+    set trial   [dict replace $times $earliest $arrival]
+    if {[spread $trial] < $best_spread} {
+      set best_cell   $cell
+      set best_spread [spread $trial]
     }
     if {$arrival <= $latest} {
       break
@@ -229,42 +242,52 @@ for {set step 0} {$step < 24} {incr step} {
     continue
   }
   $buffer swapMaster [[ord::get_db] findMaster $best_cell]
-  utl::info FLW 9222 [format "clock_tree: %s behind %s (%s), %.1f ps from the latest branch, was %.1f" \
-    $earliest $name $best_cell $best_error $gap]
+  dict lappend trimmed $earliest $name
+  utl::info FLW 9222 [format "clock_tree: %s behind %s (%s), spread %.1f ps, was %.1f" \
+    $earliest $name $best_cell $best_spread [spread $times]]
 }
 
-# The smallest added buffer takes about 15 ps at SS, so a bank can stay up to
-# that much early. Its last buffer, which drives only the short wire to the
-# bank's clock pin, is then downsized to the size that brings it nearest,
-# as long as the pin's slew stays under 45 ps.
-set trim_cells {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
-estimate_parasitics -placement
-set times {}
-foreach branch $branches {
-  dict set times $branch [branch_arrival $branch slow]
-}
-set latest [tcl::mathfunc::max {*}[dict values $times]]
+# The smallest added buffer takes about 15 ps at SS, so a branch can stay up
+# to about that much early. Every buffer of the branch that drives a single
+# buffer input, and a bank's buffer at its clock pin, is then downsized in
+# turn to the size that brings the branch nearest the latest, never passing
+# it by more than the tolerance, and keeping the bank pin's slew under 45 ps.
+set trim_cells {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 foreach branch [lrange $branches 1 end] {
-  set gap [expr {$latest - [dict get $times $branch]}]
-  if {$gap <= 1.0} {
-    continue
-  }
-  set last       [[ord::get_db_block] findInst clkmacro_${branch}_1]
-  set best_cell  [[$last getMaster] getName]
-  set best_error $gap
-  foreach cell $trim_cells {
-    $last swapMaster [[ord::get_db] findMaster $cell]
-    estimate_parasitics -placement
-    set error [expr {abs($latest - [branch_arrival $branch slow])}]
-    set slew  [get_property [lindex [get_pins $branch/clk] 0] slew_max]
-    if {$error < $best_error && $slew <= 45.0} {
-      set best_cell  $cell
-      set best_error $error
+  dict lappend trimmed $branch clkmacro_${branch}_1
+}
+set times  [branch_times $branches]
+set latest [tcl::mathfunc::max {*}[dict values $times]]
+foreach branch $branches {
+  set arrival [dict get $times $branch]
+  set gap     [expr {$latest - $arrival}]
+  foreach name [dict get $trimmed $branch] {
+    if {$latest - $arrival <= 1.0} {
+      break
     }
+    set inst       [[ord::get_db_block] findInst $name]
+    set best_cell  [[$inst getMaster] getName]
+    set best_error [expr {abs($latest - $arrival)}]
+    foreach cell $trim_cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set trial [branch_arrival $branch slow]
+      set error [expr {abs($latest - $trial)}]
+      set slew_ok 1
+      if {$branch ne "top"} {
+        set slew_ok [expr {[get_property [lindex [get_pins $branch/clk] 0] slew_max] <= 45.0}]
+      }
+      if {$error < $best_error && $trial <= $latest + $balance_tolerance && $slew_ok} {
+        set best_cell  $cell
+        set best_error $error
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best_cell]
+    estimate_parasitics -placement
+    set arrival [branch_arrival $branch slow]
   }
-  $last swapMaster [[ord::get_db] findMaster $best_cell]
-  utl::info FLW 9224 [format "clock_tree: %s with %s at its pins, %.1f ps from the latest branch, was %.1f" \
-    $branch $best_cell $best_error $gap]
+  utl::info FLW 9224 [format "clock_tree: %s trimmed to %.1f ps from the latest branch, was %.1f" \
+    $branch [expr {$latest - $arrival}] $gap]
 }
 global_connect
 detailed_placement
