@@ -107,6 +107,39 @@ foreach iterm $loads {
 global_connect
 detailed_placement
 
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set top_latency [mean_clock_arrival clk slow]
+utl::info FLW 9212 [format "clock_tree: top mean arrival %.1f ps behind the delay buffers" $top_latency]
+
+# ----------------------------------------------------------------------------
+# Staging buffers
+# ----------------------------------------------------------------------------
+
+# The staging buffers hang on the ungated tree 40 ps ahead of the registers'
+# mean arrival at the slow corner, so that their 50 ps hold time is met
+# without delay buffers. Their two buffers take about 100 ps there.
+clock_tree::attach_at_arrival "u_staging_queue.*" clk [expr {$top_latency - 40}] 100
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival once the tree is built
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Placement parasitics read low against routed ones, so the tree is sized to
+# 45 ps against the SDC's 60. The routed row output tree read 72 ps at 50.
+# The port buffers keep their size, since a larger input loads the port.
+clock_tree::upsize_slow_drivers 45 "clkport_*"
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Bank and top arrival balance
 # ----------------------------------------------------------------------------
@@ -120,7 +153,9 @@ detailed_placement
 # tolerance at the slow corner. A buffer that overshoots the latest branch
 # is tried again at each smaller size, and the size that leaves the least
 # spread between all five stays. A buffer that narrows nothing is taken out
-# again, since every other branch would then chase it.
+# again, since every other branch would then chase it. The balance comes
+# after the staging buffers are hung and the tree is upsized, which moved
+# the top's mean 10 ps earlier than the balance had left it (run R23).
 set balance_tolerance 4.0
 set balance_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
@@ -295,42 +330,6 @@ detailed_placement
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  foreach branch $branches {
-    utl::info FLW 9223 [format "clock_tree: %s registers at %.1f ps at the %s corner" \
-      $branch [branch_arrival $branch $corner] $corner]
-  }
-}
-set top_latency [mean_clock_arrival clk slow]
-utl::info FLW 9212 [format "clock_tree: top mean arrival %.1f ps behind the delay buffers" $top_latency]
-
-# ----------------------------------------------------------------------------
-# Staging buffers
-# ----------------------------------------------------------------------------
-
-# The staging buffers hang on the ungated tree 40 ps ahead of the registers'
-# mean arrival at the slow corner, so that their 50 ps hold time is met
-# without delay buffers. Their two buffers take about 100 ps there.
-clock_tree::attach_at_arrival "u_staging_queue.*" clk [expr {$top_latency - 40}] 100
-global_connect
-detailed_placement
-
-# ----------------------------------------------------------------------------
-# Constraints with the built tree
-# ----------------------------------------------------------------------------
-
-# The port budgets count from the mean clock arrival once the tree is built
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Placement parasitics read low against routed ones, so the tree is sized to
-# 45 ps against the SDC's 60. The routed row output tree read 72 ps at 50.
-# The port buffers keep their size, since a larger input loads the port.
-clock_tree::upsize_slow_drivers 45 "clkport_*"
-detailed_placement
-estimate_parasitics -placement
-
 foreach corner $::env(CORNERS) {
   set top_mean [branch_arrival top $corner]
   foreach branch [lrange $branches 1 end] {
