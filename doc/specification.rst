@@ -466,8 +466,8 @@ value for all four, never per instance.
 
 Hold across the boundary is checked at the fast corner with 8 ps uncertainty,
 by the top on the bank's fast view and by flat timing. The bank's registers
-switch later than the top's launch registers (section 9), so the top pads
-its short operation paths for hold.
+switch with the top's (section 9), and the top's hold repair pads the short
+operation paths that the bank's hold values need.
 
 6.3 Scan chains
 ---------------
@@ -743,10 +743,34 @@ puts that buffer at the band's north edge, 78 um from the pin, and its
 output switches about 87 ps after the port at the slow corner. The banks'
 registers then switch about 115 ps after the top's undelayed mean. The
 top's own tree therefore hangs behind a chain of BUFx12 on the port
-buffer's net, one for every 22 ps of that lead. In run R21 five buffers put
-the north banks' registers 27 ps before and the south banks' 28 ps after
-the top's mean of 468 ps at the slow corner, the south banks later by the
-halfway buffer on their trunks.
+buffer's net, one for every 22 ps of that lead. That chain alone left the
+north banks' registers 27 ps before and the south banks' 28 ps after the
+top's mean of 468 ps at the slow corner in run R21, because the south
+banks' trunks are over 100 um longer.
+
+The four banks and the top's registers are then balanced at the slow
+corner, after the staging buffers are hung and the tree is upsized. The
+earliest of the five branches gets one more buffer ahead of its first
+buffer, of the size that leaves the least spread between the five, until
+no buffer narrows it. Each branch's buffers that drive a single buffer
+input, and each bank's buffer at its clock pin, are then downsized toward
+the latest branch, the pin's slew held under 45 ps. In run R23 the north
+banks took two BUFx12 each and the top one BUFx3, and the arrivals at the
+end of the clock step are given in the following table.
+
+=============== ============== ============== =============================
+Registers       SS (ps)        FF (ps)        Against the top's mean, SS, FF
+=============== ============== ============== =============================
+top, mean       481.9          292.4
+``u_bank0``     482.8          289.3          +0.9, -3.1
+``u_bank1``     482.8          289.3          +0.9, -3.1
+``u_bank2``     480.5          292.2          -1.4, -0.2
+``u_bank3``     480.6          292.3          -1.3, -0.1
+=============== ============== ============== =============================
+
+The bank figures are the arrival at the bank's clock pin plus the bank's
+own mean latency from its timing view, both midway between early and late
+arrival, on placement parasitics.
 
 Long wires in the tree get a buffer halfway, as given in the following
 table.

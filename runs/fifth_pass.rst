@@ -1,0 +1,178 @@
+=================================================
+Fifth Pass, Runs C6, E2, R22, R23, S19 and S20
+=================================================
+
+1 Changes
+=========
+
+The fifth pass took the outlines that the locked limits now hold as goals
+and worked through the top's open misses at their causes. The changes are
+listed in the following table.
+
+=================================== ============================================
+Change                              Cause
+=================================== ============================================
+bank core cut from 276 to 267 rows  the goal of at most 10,900 um2 and 52%
+(die 149.04 x 72.63 um), top die    utilization; R19 ended at 50.4% in a die
+cut to 310.08 x 253.80 um           of 11,187 um2, the top at 80,205 um2
+the utilization check holds the     it accepted any bank at or under 52%
+bank to 52% within one point, and
+fails on the previous bank outline
+global-route repair and each ECO    the ECO check timed the ports from the
+check source the flow's SDC again   register that stood nearest the mean at the
+on the parasitics that they time    clock step, and saw the input paths met
+                                    that sign-off failed (S17)
+up to two ECO rounds, each judged   the round's slew repair saw its own hold
+on extracted wires, with slew       buffers' nets without wires, and 4 bank
+repaired again after hold           input pins ended over 100 ps (S17)
+the four banks' register arrival    ``u_bank0`` and ``u_bank1`` at 441 ps,
+balanced to the top's mean          ``u_bank2`` and ``u_bank3`` at 496 ps
+                                    against the top's 468 ps at SS (R21)
+``make signoff`` records its        the record check compared with an older
+figures (``--record``)              run's figures (S17)
+=================================== ============================================
+
+2 Hold Buffers of R21
+=====================
+
+R21's final top held 4,544 hold buffers, 3,058 from the clock step, 333
+from global routing and 1,153 from the ECO round. The new report
+``make report-hold-buffers`` follows each chain to the registers or bank
+pins that it delays. Of the ECO round's 1,153, 982 sit in front of the
+accumulate skid buffers ``u_skid0`` and ``u_skid1``, on the input paths
+from the ``acc0_*`` and ``acc1_*`` pins (minimum input delay 0), and 47 in
+front of ``u_wb_sequencer``.
+
+::
+
+    6_final             428  logic to registers of u_skid0
+    6_final             554  logic to registers of u_skid1
+    6_final              47  logic to registers of u_wb_sequencer
+
+The input delays count from the register that ``at_mean_arrival`` picks.
+The round had sourced the flow's SDC before it read the extracted
+parasitics, so it picked that register on wireless nets. Sign-off picks it
+on the extracted layout, and the hold misses that the round repaired at the
+inputs were not misses there.
+
+3 ECO Trial, E2
+===============
+
+E2 ran the new check and repair steps on a copy of R21's routed database
+at 4 threads, with the SDC sourced again after the parasitics were read.
+
+::
+
+    [INFO FLW-9401] eco: setup -15.2 ps, hold -1.1 ps, 12 slew and 0 load misses
+    [INFO RSZ-0038] Inserted 108 buffers in 118 nets.
+    [INFO RSZ-0032] Inserted 401 hold buffers.
+    [INFO FLW-9403] eco: 1176 nets to route again
+
+The hold miss fell from -6.5 ps to -1.1 ps, and the round inserted 401
+hold buffers where R21's had inserted 1,153. The setup miss of -15.2 ps
+was repaired to the 10 ps margin by five cell swaps. E2 was not routed,
+because the rebuild below replaced R21.
+
+4 Clock Balance, C6
+===================
+
+C6 tried the balance at the clock step on R21's placement and R19's bank
+views at 4 threads. Each step gave the earliest of the five branches (the
+top's registers and the four banks) one more buffer ahead of its first
+buffer, and a last step downsized the buffer at each early bank's pin.
+
+::
+
+    [INFO FLW-9222] clock_tree: u_bank0 behind clkbalance_0 (BUFx12_ASAP7_75t_L), 29.9 ps from the latest branch, was 52.1
+    [INFO FLW-9222] clock_tree: u_bank0 behind clkbalance_2 (BUFx12_ASAP7_75t_L), 7.7 ps from the latest branch, was 29.9
+    [INFO FLW-9222] clock_tree: top behind clkbalance_4 (BUFx3_ASAP7_75t_L), 0.9 ps from the latest branch, was 18.0
+
+The bank registers' arrival against the top's mean, at the end of the
+clock step, is given in the following table.
+
+========== ================= ================= ================= =================
+Bank       R21, SS (ps)      C6, SS (ps)       C6, FF (ps)       Change at SS
+========== ================= ================= ================= =================
+u_bank0    441.3 (-27.0)     483.3 (+0.6)      291.6 (-0.6)      north, 2 buffers
+u_bank1    441.4 (-26.9)     483.6 (+0.9)      291.8 (-0.4)      north, 2 buffers
+u_bank2    496.4 (+28.1)     488.0 (+5.3)      297.8 (+5.6)      south
+u_bank3    495.2 (+26.9)     487.0 (+4.3)      296.7 (+4.5)      south
+top mean   468.3             482.7             292.2
+========== ================= ================= ================= =================
+
+R21's figures are the flow's maximum arrival at the bank's clock pin plus
+the bank's latency, and C6's are midway between early and late, as
+sign-off counts the mean. The first version of the step accepted any
+buffer that brought the earliest branch nearer the latest, and in R23's
+first clock step the branches chased one another through 15 buffers; the
+step now keeps a buffer only if it narrows the spread of all five.
+
+5 Bank, R22 and S19
+===================
+
+``make bank NUM_CORES=8`` built the bank on its new outline in a fresh
+clone, with the global-route hook, at commit ``658eaa2`` (R22). The bank's
+stages read nothing that later commits changed. Detailed routing went to
+no marker in five iterations, and the ECO check found nothing to repair.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-9401] eco: setup 19.5 ps, hold 7.7 ps, 0 slew and 0 load misses
+    SIGNOFF PASS arf_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off run (S19, ``make signoff-bank``, with ``--record``) passed.
+The bank's figures against those of R19 are given in the following table.
+
+========================== ============ ============
+Figure                     S15 (R19)    S19 (R22)
+========================== ============ ============
+die                        11,187 um2   10,825 um2
+utilization (own check)    50.36%       52.06%
+setup, func, SS            +32.4 ps     +19.5 ps
+setup, func, TT            +154.0 ps    +148.0 ps
+hold, SS                   +30.0 ps     +28.8 ps
+hold, TT                   +17.5 ps     +14.9 ps
+hold, FF                   +8.3 ps      +7.7 ps
+IR drop, VDD and VSS       0.471%,      0.453%,
+                           0.487%       0.485%
+clock slew at TT           41.1 ps      42.8 ps
+DRC, LVS                   0, passed    0, passed
+========================== ============ ============
+
+6 Top Clock Step, R23
+=====================
+
+The top was built from synthesis in the same folder by ``make top
+NUM_CORES=10``. Its clock step was run four times, each time with the
+balance changed at the cause that the one before showed, and the last
+three ran to the end. The first kept any buffer that brought the earliest
+branch nearer the latest, and the branches chased one another (16 balance
+buffers when it was stopped). The second refused a buffer that passed the
+latest by more than 4 ps, and left the top 11.3 ps early, since the
+smallest buffer adds about 15 ps. The third kept a buffer when it narrowed
+the spread of all five branches and then downsized each branch's
+single-load buffers, but the staging buffers and the tree's upsizing that
+followed moved the top's mean 10 ps earlier. The fourth balances after
+them. The arrivals at the end of each clock step are given in the following
+table.
+
+======= ============ ================= ============ ================= ========
+Step    Top mean,    Banks, SS (ps)    Top mean,    Banks, FF (ps)    Hold
+        SS (ps)                        FF (ps)                        buffers
+======= ============ ================= ============ ================= ========
+2       463.6        478.2 to 482.8    282.7        287.6 to 293.7    907
+3       470.5        480.4 to 482.7    284.8        289.0 to 292.3    1,454
+4       481.9        480.5 to 482.8    292.4        289.3 to 292.3    1,329
+======= ============ ================= ============ ================= ========
+
+::
+
+    [INFO FLW-9222] clock_tree: top behind clkbalance_4 (BUFx3_ASAP7_75t_L), spread 6.8 ps, was 19.5
+    [INFO FLW-9224] clock_tree: top trimmed to 0.2 ps from the latest branch, was 2.0
+    [INFO FLW-9224] clock_tree: u_bank0 trimmed to -0.6 ps from the latest branch, was 6.8
+    [INFO FLW-9208] clock_tree: u_bank0 registers at 482.8 ps against the top's mean 481.9 ps at the slow corner
+    [INFO FLW-9208] clock_tree: u_bank2 registers at 292.2 ps against the top's mean 292.4 ps at the fast corner
+
+After its repair, the fourth clock step read setup +15.4 ps and hold
++11.3 ps on placement parasitics, with TNS 0.
