@@ -17,14 +17,13 @@ from a second review of the specification.
 2 Findings
 ==========
 
-Section numbers refer to the Geoduck-ARF Specification. Rows R1 to R8, R10,
-R11 and S1 to S3 are covered by runs that exist now. R1 and R3 are closed by
+Section numbers refer to the Geoduck-ARF Specification. Every row is
+closed by the test or run named in its last column. R1 and R3 are closed by
 the latency script (8 cycles for every bank, counts 1 and 64, both modes)
 and by the sign-off bench on both routed levels (500 rows per 1,000 cycles
-with four converters). R9 is open: the top's sign-off IR run with the bumps
-and the macro power measured 6.20% against the 2.25% share, so the top's
-grid still misses its target. The findings are listed in the following
-table.
+with four converters). R9 was open until run S10, when the top's grid
+dropped 1.65% against its 2.25% share, and it has passed in every top
+sign-off run since. The findings are listed in the following table.
 
 ==== ========================================== ======== ========================================== ==================================
 Row  Failing case                               Severity Fix                                        Covered by
@@ -63,7 +62,8 @@ R5   B2 held both the add result and the read   medium   A dedicated 512-bit ret
 R6   The two staging buffers (33.25 x 46.8 um)  high     The band is 100 um high with the buffers   top trial placement,
      did not fit the 72 x 75 um east end of the          stacked at its east end, pins facing west. ``scripts/check_floorplan``
      band, neither stacked (93.6 um high) nor            The die becomes 310 x 258 um and each bank
-     side by side (521 pins into a 5.5 um gap).          149 x 79 um (section 7.1).
+     side by side (521 pins into a 5.5 um gap).          149 x 79 um, later cut to 310 x 254 um
+                                                         and 149 x 73 um (section 7.1).
 
 R7   With the bank ports on the inner 90 um of  medium   The bank ports sit on the inner 80 um,     ``scripts/check_floorplan`` (pin
      the port edge, the mirrored east banks put          on M3 alone, every second track at most,   span), top placement and global
