@@ -670,13 +670,13 @@ because the drop from the bumps to the bank pins adds to the drop inside the
 bank. The shares at the typical supply of 0.70 V are given in the following
 table.
 
-=========== ======== ==========
-Level       Share    Drop (mV)
-=========== ======== ==========
-bank        0.75%    5.25
-top         2.25%    15.75
-total       3.00%    21.00
-=========== ======== ==========
+=========== ======== ========== ==============================
+Level       Share    Drop (mV)  Measured, VDD and VSS
+=========== ======== ========== ==============================
+bank        0.75%    5.25       0.453%, 0.485% (run S19)
+top         2.25%    15.75      1.665%, 1.605% (run S20)
+total       3.00%    21.00      2.118%, 2.090%
+=========== ======== ========== ==============================
 
 The bank's grid is short and fed from its M6 pins, and carries only the
 bank's current. The top carries the current of all four banks from the bumps

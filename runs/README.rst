@@ -58,6 +58,10 @@ R18  geoduck_arf  6_final       not read not read not read  0         0     not 
 R19  arf_bank     6_final       +32.4    0        +8.3      0         0     50.4      fourth_pass.rst (S15, S16)
 R20  geoduck_arf  5_2_route     stopped  stopped  stopped   0         n/a   stopped   fourth_pass.rst
 R21  geoduck_arf  6_final       -34.0    -120.3   +0.6      0         2     65.5      fourth_pass.rst (S17)
+E2   geoduck_arf  5_4_eco       -15.2    not read -1.1      not run   none  not read  fifth_pass.rst
+C6   geoduck_arf  4_1_cts       +16.2    0        +9.9      not run   none  not read  fifth_pass.rst
+R22  arf_bank     6_final       +19.5    0        +7.7      0         0     52.1      fifth_pass.rst (S19)
+R23  geoduck_arf  6_final       -2.4     -2.4     +6.7      0         0     64.8      fifth_pass.rst (S20)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -82,7 +86,12 @@ R19 and R21 are the bank and the top of ``make signoff``, R19 from an empty
 build folder and R21 from synthesis again after a change of the top's
 clock pins; R20, the top of the first attempt, was stopped in routing.
 R21's DRC column gives the router's two markers at the ``clk`` pin, which
-sign-off's checks did not report.
+sign-off's checks did not report. E2 is the check and repair steps of the
+fifth pass's ECO round on a copy of R21's routed database, not routed; its
+timing is the check's before repair. C6 is a trial of the clock balance at
+the clock step on R21's placement. R22 is the bank on its new outline, built
+by ``make bank``, and R23 the top built from synthesis on R22's views by
+``make top``; their sign-off runs are steps of ``make signoff``.
 
 2 Records
 =========
@@ -115,12 +124,16 @@ Record                           Subject
                                  access, the clock trees built to the slew
                                  limit, and the rebuild from an empty build
                                  folder, runs E1, R17 to R21, S15 to S18
+``fifth_pass.rst``               the outlines at the locked goals, the port
+                                 budgets in the flow after the clock step,
+                                 two ECO rounds, the banks' clock balance, and
+                                 runs E2, C6, R22, R23, S19 and S20
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
 placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
-and ``geoduck_arf.routed.png`` the routed bank of R19 and the routed top of
-R21 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
+and ``geoduck_arf.routed.png`` the routed bank of R22 and the routed top of
+R23 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
 their final databases). The sign-off runs' figures
 that the record check compares with are in ``signoff.csv``, written by
 ``signoff run --record``.

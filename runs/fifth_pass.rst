@@ -176,3 +176,118 @@ Step    Top mean,    Banks, SS (ps)    Top mean,    Banks, FF (ps)    Hold
 
 After its repair, the fourth clock step read setup +15.4 ps and hold
 +11.3 ps on placement parasitics, with TNS 0.
+
+7 Top Routing and ECO Rounds, R23
+=================================
+
+Global routing repaired setup to its 10 ps margin and inserted 494 hold
+buffers. Detailed routing at 10 threads ended with no marker after ten
+iterations, the two markers at the ``clk`` pin of R21 gone with the pin on
+an even M7 track.
+
+::
+
+    markers by iteration: 15393 2578 2136 133 5 1 1 1 1 0
+
+The ECO rounds then ran as given in the following table. Each check
+extracted the routed layout and sourced the flow's SDC again on it.
+
+===== ==================================== ================================= ===========
+Round Check (setup, hold, slew misses)     Repair                            Routing
+===== ==================================== ================================= ===========
+1     -14.1 ps, -15.5 ps, 11               128 slew buffers, 10 cells        7 iterations
+                                           resized, 262 hold buffers, 982    to 0
+                                           nets routed again
+2     -13.1 ps, +9.0 ps, 7                 16 slew buffers, 2 cells swapped  6 iterations
+                                           to a faster Vt, 13 hold           to 0
+                                           buffers, 86 nets
+3     -2.4 ps, +11.7 ps, 0                 none (last check)
+===== ==================================== ================================= ===========
+
+The first check's worst setup endpoint was the bank input pin
+``u_bank3/op_addend[85]``, and the second's the input path from
+``wbreq_count`` to ``u_wb_sequencer.current_left[6]``. Each repair met its
+misses on the estimated wires of its new nets (+12.8 ps and +10.6 ps), and
+each extraction found a few ps short again. The rounds took 85 minutes, most of it in the
+two detailed routes, whose first iteration revisits the whole die however
+few nets changed.
+
+8 Top Sign-off, S20
+===================
+
+``make signoff-top`` (with ``--record``) on R23 gave **SIGNOFF FAIL** with
+26 checks passed, failed on clocks and open on slack.
+
+::
+
+    SIGNOFF FAIL geoduck_arf (not signed off): 26 passed; failed: clocks; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    slack fail setup/func/SS -0.00244 ns (at least 0), u_skid0.valid0$_SDFF_PN0_/QN to u_bank3/op_addend[320]; 1 of 10572 endpoints miss, by 0.00244 ns in all
+    clocks fail port_skew/func/SS/clk 0.056106 ns (at most 0.05), u_wb_sequencer.current_index[4]$_DFFE_PP_/CLK at 0.5292, mean 0.4731; 52 of 2486 port registers over
+
+The top's figures against those of R21 are given in the following table.
+
+=============================== ===================== =====================
+Figure                          S17 (R21)             S20 (R23)
+=============================== ===================== =====================
+setup, func, SS                 -34.0 ps, 12 endpts   -2.4 ps, 1 endpoint
+setup, func, TT and FF          +131.9, +217.7 ps     +174.8, +248.9 ps
+setup, shift, SS                +847.4 ps             +852.7 ps
+hold, func, SS, TT, FF          +18.8, +11.3, +4.2    +16.8, +16.1, +11.7
+hold, shift, SS, TT, FF         +11.7, +7.9, +0.6     +9.5, +11.3, +6.7
+port skew, func, SS             under 50 ps           56.1 ps at 52 regs
+bank input pins over 100 ps     4 (111.5 ps)          0
+IR drop, VDD and VSS            1.654%, 1.571%        1.665%, 1.605%
+router markers, DRC markers     2, 0                  0, 0
+placed cells, utilization       32,030, 65.5%         31,196, 64.8%
+die                             80,205 um2            78,698 um2
+=============================== ===================== =====================
+
+The input paths from ``wbreq_count`` and ``wbrow_ready`` that failed S17
+now pass (setup at TT is led by ``wbreq_count[1]`` at +174.8 ps), and no
+bank input pin is over its transition limit. The one setup miss runs from
+the accumulate skid buffer into bank 3, and the ECO check had read the same
+-2.4 ps, so a third repair round would have been needed. The port skew
+miss is new: the writeback sequencer's port registers are clocked up to
+56 ps after the mean at SS, where R21's capture register on the
+``wbreq_count`` path was 55 ps before it. The balance moved the top's mean
+by adding a buffer ahead of the whole top tree, so it does not explain a
+spread inside the tree, and the cause was not traced.
+
+9 Flat Timing and Own Checks
+============================
+
+``make flat-timing`` on R22 and R23 failed two of its four sessions, each
+at one endpoint.
+
+::
+
+    FLAT FAIL func slow setup all: WNS -3.9 ps, TNS -3.9 ps, 1 endpoints
+    FLAT FAIL func slow setup into_bank: WNS -3.9 ps, TNS -3.9 ps, 1 endpoints
+    FLAT FAIL shift fast hold all: WNS -2.9 ps, TNS -2.9 ps, 1 endpoints
+
+The setup miss is the path of S20's miss, from ``u_skid0.valid0`` (clocked
+at 510.9 ps) into ``u_bank3`` (capture register at 430.6 ps). The hold
+miss runs from ``wbrow_ready`` to ``u_row_output.wbrow_valid``: flat timing
+counts the port budget from the register nearest the mean of both levels'
+registers, which lies in ``u_bank0``. Flat timing's new table of each
+bank's boundary gives the worst slack at each bank's pins, in the following
+table for functional mode (setup at SS, hold at FF).
+
+========== ================== ================== ================== ==================
+Bank       Setup in (ps)      Setup out (ps)     Hold in (ps)       Hold out (ps)
+========== ================== ================== ================== ==================
+u_bank0    +35.7              +179.8             +27.8              +63.2
+u_bank1    +12.2              +142.6             +43.3              +50.2
+u_bank2    +39.8              +169.1             +68.5              +16.3
+u_bank3    -3.9               +253.8             +59.1              +6.8
+========== ================== ================== ================== ==================
+
+R21's flat run read -11.1 ps into bank 1 and -38.7 ps on the top's input
+paths. The own clock slew check failed at one pin: the ``clk`` port
+buffer's input read 62.5 ps at SS in both modes, where R21 read 46.8 ps.
+Both routes take the 76 um run down the north channel on M5 with the same
+non-default rule, and the cause was not traced.
+
+::
+
+    CLOCK SLEW FAIL geoduck_arf func slow: 6002 pins, 1 over the limit, max 62.5 ps at clkport_clk/A
