@@ -454,6 +454,31 @@ hold. Before this budget, the bank inputs of run R7 saw a median edge of
 125 ps and a worst of 431 ps at SS, and flat timing read setup 60 ps worse
 than the top on the views.
 
+The bank's budgets are given in the following table, the same for all four
+placements. Each input is driven by a ``BUFx4_ASAP7_75t_L`` in the bank's
+own constraints.
+
+=================== ============== ============== ================ ===================
+Ports               Top's share    Bank's share   Input transition Load
+=================== ============== ============== ================ ===================
+``op_*``            0.55 ns        0.45 ns        at most 100 ps   none
+``rst_n``           0.55 ns        0.45 ns        none             none
+``ret_*``           0.55 ns        0.45 ns        none             5 fF, 10 fF shift
+=================== ============== ============== ================ ===================
+
+The worst slack measured flat at each bank's boundary in runs R22 and R23
+(``make flat-timing``, functional mode, setup at SS and hold at FF) is given
+in the following table.
+
+========== ============= ============== ============= ==============
+Bank       Setup in      Setup out      Hold in       Hold out
+========== ============= ============== ============= ==============
+u_bank0    +35.7 ps      +179.8 ps      +27.8 ps      +63.2 ps
+u_bank1    +12.2 ps      +142.6 ps      +43.3 ps      +50.2 ps
+u_bank2    +39.8 ps      +169.1 ps      +68.5 ps      +16.3 ps
+u_bank3    -3.9 ps       +253.8 ps      +59.1 ps      +6.8 ps
+========== ============= ============== ============= ==============
+
 One set of bank constraints must hold in all four placements, because the bank
 has one abstract and one timing model. Mirroring leaves the bank's internal paths
 unchanged, and its pins and clock pin face the die centre in all four
