@@ -291,3 +291,28 @@ non-default rule, and the cause was not traced.
 ::
 
     CLOCK SLEW FAIL geoduck_arf func slow: 6002 pins, 1 over the limit, max 62.5 ps at clkport_clk/A
+
+The other own checks passed on R22 and R23: the writeback latency (8
+cycles for every bank, count and mode), the reset simulations of the RTL
+and both netlists, the scan shift through 24 of 24 chains, the SLVT share
+(bank 23.37%, top 8.82%, whole 18.99%), the bank's utilization (52.06%)
+and the plain channels (9.81 um), and idle power (10.3%, 5.64 of
+54.87 mW).
+
+``make report-hold-buffers`` counted 3,866 hold buffers in R23's top,
+against R21's 4,544: 3,097 by the end of the clock step (placement
+included), 494 at global routing and 275 in the ECO rounds, where R21's
+round inserted 1,153. The bank holds 3,027, none from its ECO check, which
+found nothing to repair.
+
+10 Not Run
+==========
+
+The fifth pass ran no single ``make signoff`` from an empty build folder:
+the bank and the top were built by ``make bank`` and ``make top`` in one
+fresh clone and signed off step by step, and the top's clock step was
+restarted three times at later commits, each change touching only the
+top's clock file. A third ECO round, which the last check's -2.4 ps
+called for, was not run, and the causes of the port skew and the ``clk``
+port buffer's slew were not traced. ``make handoff`` was not run on R22
+and R23.
