@@ -310,9 +310,10 @@ found nothing to repair.
 
 The fifth pass ran no single ``make signoff`` from an empty build folder:
 the bank and the top were built by ``make bank`` and ``make top`` in one
-fresh clone and signed off step by step, and the top's clock step was
-restarted three times at later commits, each change touching only the
-top's clock file. A third ECO round, which the last check's -2.4 ps
+fresh clone and signed off step by step. The top was restarted three
+times at later commits: once from synthesis, since the commit also carried
+the top constraints' switch for the hand-off timing models, and twice from
+its clock step, for changes of its clock file alone. A third ECO round, which the last check's -2.4 ps
 called for, was not run, and the causes of the port skew and the ``clk``
 port buffer's slew were not traced. ``make handoff`` was not run on R22
 and R23.
