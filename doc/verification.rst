@@ -200,8 +200,8 @@ enable in a copy of the bank netlist and passes only if both chains fail.
 
 No test pattern generation or fault simulation has been run on the scan
 chains, so the scan check shows that the chains shift, not what faults they
-reach. The hand-off views of ``make handoff`` were built and checked on
-runs R19 and R21, not on the final runs R22 and R23, and no hand-off view
-has been read back by a parent flow. The idle-power check propagates activity without glitches. Results
+reach. The hand-off views of ``make handoff`` were built on runs R22 and
+R23, and its check found all 30 present, non-empty and standalone, but no
+view has been read back by a parent flow. The idle-power check propagates activity without glitches. Results
 of the own checks on the final layout are given in the run record, with the
 run that made them.

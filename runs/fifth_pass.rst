@@ -315,5 +315,17 @@ times at later commits: once from synthesis, since the commit also carried
 the top constraints' switch for the hand-off timing models, and twice from
 its clock step, for changes of its clock file alone. A third ECO round, which the last check's -2.4 ps
 called for, was not run, and the causes of the port skew and the ``clk``
-port buffer's slew were not traced. ``make handoff`` was not run on R22
-and R23.
+port buffer's slew were not traced.
+
+11 Hand-off Views
+=================
+
+``make handoff NUM_CORES=6`` then built the hand-off views of R22 and R23
+in 518 seconds, and its check passed on all 30. The largest are the top's
+GDS with the banks (88.1 MB), its SPEF (63.3 MB, the same extraction for
+each corner) and its netlist (4.0 MB); each Liberty model of the top is
+1.05 MB and of the bank 0.89 MB.
+
+::
+
+    HANDOFF PASS: 30 views in build/handoff

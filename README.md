@@ -92,8 +92,9 @@ Open, in the order of the next work:
 - One `make signoff` from an empty build folder on a single commit, which
   the fifth pass did not run: the bank and top were built by `make bank`
   and `make top` and signed off step by step.
-- The hand-off views of `make handoff` were built and checked on the
-  earlier runs R19 and R21 only, and release 1.0 is not declared.
+- Release 1.0 is not declared. `make handoff` built and checked all 30
+  hand-off views on R22 and R23 (top GDS 88.1 MB, top Liberty 1.05 MB a
+  corner), but the release rests on the single `make signoff` above.
 
 RTL freeze: the RTL was frozen at commit `0c66b8b`. Commit `2c04443`
 changed two top modules for a reason from the sign-off RTL comparison of
@@ -113,8 +114,8 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 14 minutes from a clean clone at
-commit `63a06bd`):
+Test command (what `.ci/run` calls; 15 minutes from a clean clone at
+commit `aaf619c`):
 
     make ci
 
