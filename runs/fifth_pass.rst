@@ -251,7 +251,19 @@ miss is new: the writeback sequencer's port registers are clocked up to
 56 ps after the mean at SS, where R21's capture register on the
 ``wbreq_count`` path was 55 ps before it. The balance moved the top's mean
 by adding a buffer ahead of the whole top tree, so it does not explain a
-spread inside the tree, and the cause was not traced.
+spread inside the tree. A report of the worst register's clock path at SS
+on R23's final database shows it behind five delay buffers that the tree
+builder put ahead of the sequencer's gated branch (``delaybuf_3`` to
+``delaybuf_10``), which bring it to 495 ps there, against 506 ps at a skid
+buffer register of the deepest gated branch. Why the builder delayed that
+branch past the mean was not traced further.
+
+::
+
+    1306.3 ^ delaybuf_8_clk/Y (BUFx12_ASAP7_75t_L)
+    1428.9 ^ delaybuf_3_clk/Y (BUFx12_ASAP7_75t_L)
+    1446.0 ^ u_wb_sequencer.u_current_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+    1495.2 ^ u_wb_sequencer.current_index[4]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
 
 9 Flat Timing and Own Checks
 ============================
