@@ -254,9 +254,11 @@ by adding a buffer ahead of the whole top tree, so it does not explain a
 spread inside the tree. A report of the worst register's clock path at SS
 on R23's final database shows it behind five delay buffers that the tree
 builder put ahead of the sequencer's gated branch (``delaybuf_3`` to
-``delaybuf_10``), which bring it to 495 ps there, against 506 ps at a skid
-buffer register of the deepest gated branch. Why the builder delayed that
-branch past the mean was not traced further.
+``delaybuf_10``), which balance it against the skid buffers' deeper gated
+branches. Why that leaves the sequencer's port registers past the mean by
+more than the limit was not traced further. The report's lines below are
+times on the capture clock of a setup check, which counts the early
+arrival.
 
 ::
 
