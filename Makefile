@@ -5,6 +5,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
+# Threads of each level's flow. A run repeats its layout exactly only at the
+# same count, and the records were made with 8 threads for the bank (R22)
+# and 10 for the top (R23). NUM_CORES on the command line sets both.
+NUM_CORES_arf_bank    ?= $(NUM_CORES)
+NUM_CORES_geoduck_arf ?= $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),10)
+
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -eo pipefail -c
 
@@ -14,7 +20,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1) \
-       NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+       NUM_CORES=$(or $(NUM_CORES_$(1)),$(NUM_CORES)) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 KEY     = tclsh flow/lib/stage_key.tcl
 RESULTS = build/$(1)/results/asap7/$(1)/base
@@ -105,9 +111,10 @@ $(call STAMP,$(1))/route.done: $(call STAMP,$(1))/route.key $(call STAMP,$(1))/c
 
 # The ECO rounds read the routed database and write the one that the finish
 # stage reads, so a rerun starts from the routing again. A round repairs the
-# misses of the extracted layout and routes the changed nets. A second round
-# judges the first one's new nets on their routed wires, and a third check
-# only reports what is left.
+# misses of the extracted layout and routes the changed nets. Each later
+# round judges the earlier one's new nets on their routed wires; up to three
+# rounds repair, since two left the top 2.4 ps short at SS (run R23), and a
+# fourth check only reports what is left.
 $(call STAMP,$(1))/eco.key: $(call STAMP,$(1))/route.key FORCE
 	@$(KEY) $$@ Eco flow/$(1)/config.mk $$< flow/lib/eco.tcl $(3)
 
@@ -116,11 +123,11 @@ $(call STAMP,$(1))/eco.done: $(call STAMP,$(1))/eco.key $(call STAMP,$(1))/route
 	cp $(call RESULTS,$(1))/5_3_routed.odb $(call RESULTS,$(1))/5_4_eco_in.odb
 	cp $(call RESULTS,$(1))/5_3_routed.sdc $(call RESULTS,$(1))/5_4_eco_in.sdc
 	: > build/$(1)/eco.log
-	for round in 1 2 3; do \
+	for round in 1 2 3 4; do \
 	  echo "$(1): ECO check $$$$round"; \
 	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$$$round ECO_STEP=check \
 	    ECO_ODB=5_4_eco_in.odb ECO_SDC=5_4_eco_in.sdc >> build/$(1)/eco.log 2>&1; \
-	  if [ "$$$$(cat $(call RESULTS,$(1))/5_4_eco.misses)" != 1 ] || [ $$$$round = 3 ]; then break; fi; \
+	  if [ "$$$$(cat $(call RESULTS,$(1))/5_4_eco.misses)" != 1 ] || [ $$$$round = 4 ]; then break; fi; \
 	  echo "$(1): ECO repair $$$$round"; \
 	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_$$$$round ECO_STEP=repair \
 	    ECO_ODB=5_4_eco_in.odb ECO_SDC=5_4_eco_in.sdc >> build/$(1)/eco.log 2>&1; \

@@ -29,6 +29,14 @@ set_load 10 [get_ports {prdata* pready pslverr}]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# The flow repairs hold on the writeback and scan inputs against a minimum
+# input delay 10 ps under the budget. Flat timing counts the budget from the
+# register nearest the mean of all registers, a bank's, which read about
+# 10 ps before the top's reference at FF (-2.9 ps from wbrow_ready in shift
+# mode, flat timing on R22 and R23), and the top's flow sees only its own
+# registers. Sign-off and the hand-off views keep the budget of 0.
+set flow_min_input [expr {[info exists ::arf_flow_constraints] ? -10 : 0}]
+
 # Accumulate ports
 set_input_delay  {*}$core -max 400 [get_ports {acc0_valid acc0_index* acc0_mode acc0_mask* acc0_addend*}]
 set_input_delay  {*}$core -min 0   [get_ports {acc0_valid acc0_index* acc0_mode acc0_mask* acc0_addend*}]
@@ -39,13 +47,13 @@ set_output_delay {*}$core -min 0   [get_ports {acc0_ready acc1_ready}]
 
 # Writeback request
 set_input_delay  {*}$core -max 450 [get_ports {wbreq_valid wbreq_base* wbreq_stride* wbreq_count* wbreq_mode}]
-set_input_delay  {*}$core -min 0   [get_ports {wbreq_valid wbreq_base* wbreq_stride* wbreq_count* wbreq_mode}]
+set_input_delay  {*}$core -min $flow_min_input [get_ports {wbreq_valid wbreq_base* wbreq_stride* wbreq_count* wbreq_mode}]
 set_output_delay {*}$core -max 450 [get_ports wbreq_ready]
 set_output_delay {*}$core -min 0   [get_ports wbreq_ready]
 
 # Row output
 set_input_delay  {*}$core -max 450 [get_ports wbrow_ready]
-set_input_delay  {*}$core -min 0   [get_ports wbrow_ready]
+set_input_delay  {*}$core -min $flow_min_input [get_ports wbrow_ready]
 set_output_delay {*}$core -max 450 [get_ports {wbrow_valid wbrow_data* wbrow_last}]
 set_output_delay {*}$core -min 0   [get_ports {wbrow_valid wbrow_data* wbrow_last}]
 
@@ -54,7 +62,7 @@ set chain_ends {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
 set core_scan_in  [get_ports [lmap chain $chain_ends {string cat scan_in\[ $chain \]}]]
 set core_scan_out [get_ports [lmap chain $chain_ends {string cat scan_out\[ $chain \]}]]
 set_input_delay  {*}$core -max 400 $core_scan_in
-set_input_delay  {*}$core -min 0   $core_scan_in
+set_input_delay  {*}$core -min $flow_min_input $core_scan_in
 set_output_delay {*}$core -max 400 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 

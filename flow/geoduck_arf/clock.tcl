@@ -141,6 +141,149 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Delay chains of the tree builder
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each gated branch against the ungated tree with
+# a chain of delay buffers (delaybuf_*). In run R23 the 169 registers behind
+# one chain, the writeback sequencer's among them, read 14.6 ps after the
+# registers' mean on average and 35.7 ps at the latest on this step's
+# estimate, and 33.3 and 56.1 ps on the routed layout, where the port skew
+# limit is 50 ps at SS. The buffer of a chain next to its registers is
+# therefore taken out while that brings the mean of the registers behind it
+# nearer the mean of all registers at the slow corner, and put back where it
+# does not. Chains whose registers are early are left as they are.
+
+# Register clock pins by full name with their latency at the slow corner
+proc register_latencies {} {
+  estimate_parasitics -placement
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set found [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $found
+}
+
+# The delay buffer nearest a clock pin on its way back to the root, or ""
+proc nearest_delay_buffer {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc group_offset {latencies pins mean} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get $latencies $pin]}]
+  }
+  return [expr {$sum / [llength $pins] - $mean}]
+}
+
+set block [ord::get_db_block]
+set chain_groups {}
+foreach pin [dict keys [register_latencies]] {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    utl::error FLW 9225 "clock_tree: no clock pin $pin in the database"
+  }
+  set buffer [nearest_delay_buffer $iterm]
+  if {$buffer ne ""} {
+    dict lappend chain_groups [$buffer getName] $pin
+  }
+}
+
+set chain_removed {}
+set chain_settled {}
+for {set step 0} {$step < 16} {incr step} {
+  set latencies [register_latencies]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set latest ""
+  dict for {name pins} $chain_groups {
+    if {$name in $chain_settled} {
+      continue
+    }
+    set offset [group_offset $latencies $pins $mean]
+    if {$offset > 0 && ($latest eq "" || $offset > $latest_offset)} {
+      set latest $name
+      set latest_offset $offset
+    }
+  }
+  if {$latest eq ""} {
+    break
+  }
+  set buffer  [$block findInst $latest]
+  set input   [[$buffer findITerm A] getNet]
+  set output  [[$buffer findITerm Y] getNet]
+  set loads   {}
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  foreach term $loads {
+    $term disconnect
+    $term connect $input
+  }
+  [$buffer findITerm A] disconnect
+  set pins [dict get $chain_groups $latest]
+  set latencies [register_latencies]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set offset [group_offset $latencies $pins $mean]
+  if {abs($offset) >= abs($latest_offset)} {
+    [$buffer findITerm A] connect $input
+    foreach term $loads {
+      $term disconnect
+      $term connect $output
+    }
+    lappend chain_settled $latest
+    utl::info FLW 9226 [format "clock_tree: %s stays, its %d registers %.1f ps after the mean" \
+      $latest [llength $pins] $latest_offset]
+    continue
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  lappend chain_removed $latest
+  dict unset chain_groups $latest
+  utl::info FLW 9227 [format "clock_tree: %s out, its %d registers %.1f ps from the mean, were %.1f" \
+    $latest [llength $pins] $offset $latest_offset]
+  # The chain's next buffer, if any, now heads the same registers
+  set driver ""
+  foreach term [$input getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver ne "" && [string match delaybuf_* [$driver getName]]} {
+    dict lappend chain_groups [$driver getName] {*}$pins
+  }
+}
+utl::info FLW 9228 "clock_tree: [llength $chain_removed] delay buffers out: $chain_removed"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Bank and top arrival balance
 # ----------------------------------------------------------------------------
 

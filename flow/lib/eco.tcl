@@ -4,8 +4,9 @@
 
 # A round reads the routed database with extracted parasitics at both
 # corners and repairs what the placement estimate missed: setup, hold, slew
-# and load. The flow runs up to two rounds and checks the result of each. Changed cells are legalized, their nets rerouted, and the
-# fillers put back. Without a miss the routed files pass through unchanged.
+# and load. The flow runs up to three rounds and checks the result of
+# each. Changed cells are legalized, their nets rerouted, and the fillers put
+# back. Without a miss the routed files pass through unchanged.
 # ECO_STEP check extracts and writes the verdict, ECO_STEP repair works on a
 # fresh copy of the database with that extraction's SPEF, since extraction
 # drops the router's patches and leaves wires that detailed routing can no
