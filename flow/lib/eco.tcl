@@ -71,10 +71,15 @@ proc ::eco_repair {} {
 
   # Hold buffers can land ahead of long wires, so slew and load are
   # repaired again after them. Their new nets carry no extracted wire, and
-  # the next round's extraction judges them.
+  # the next round's extraction judges them. The global route is brought up
+  # to date between the two, since the second repair builds each net's tree
+  # from it: in run R25 it stopped with RSZ-0074 at a net that the timing
+  # repair had changed (third round, net12563, route to 1 of its 4 pins).
   global_route -start_incremental
   repair_design_helper
   repair_timing_helper
+  global_route -end_incremental
+  global_route -start_incremental
   repair_design_helper
   detailed_placement
 
