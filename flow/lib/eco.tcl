@@ -71,16 +71,18 @@ proc ::eco_repair {} {
 
   # Hold buffers can land ahead of long wires, so slew and load are
   # repaired again after them. Their new nets carry no extracted wire, and
-  # the next round's extraction judges them. The global route is brought up
-  # to date between the two, since the second repair builds each net's tree
-  # from it: in run R25 it stopped with RSZ-0074 at a net that the timing
-  # repair had changed (third round, net12563, route to 1 of its 4 pins).
+  # the next round's extraction judges them. The second repair builds each
+  # net's tree from the incremental global route, and in run R25's third
+  # round it stopped with RSZ-0074 at net12563, whose route reached 1 of its
+  # 4 pins, also with the global route ended and restarted before it. The
+  # round then goes on without it, with a warning: the next check judges
+  # slew on extracted wires and starts another round for what is left.
   global_route -start_incremental
   repair_design_helper
   repair_timing_helper
-  global_route -end_incremental
-  global_route -start_incremental
-  repair_design_helper
+  if {[catch {repair_design_helper} message]} {
+    utl::warn FLW 9406 "eco: second slew repair stopped, left to the next check: $message"
+  }
   detailed_placement
 
   # Nets whose cells changed or moved lose their wires and are routed again
