@@ -773,6 +773,14 @@ north banks' registers 27 ps before and the south banks' 28 ps after the
 top's mean of 468 ps at the slow corner in run R21, because the south
 banks' trunks are over 100 um longer.
 
+The tree builder balances each gated branch against the ungated tree with
+a chain of delay buffers. At the top, the buffer of a chain next to its
+registers is taken out while that brings the mean of those registers
+nearer the mean of all registers at the slow corner. In run R23, without
+this step, the 52 port registers behind one chain read up to 56.1 ps after
+the mean on the routed layout against the 50 ps port skew limit; in run
+R25 the step took out two buffers and the port skew read 25.0 ps.
+
 The four banks and the top's registers are then balanced at the slow
 corner, after the staging buffers are hung and the tree is upsized. The
 earliest of the five branches gets one more buffer ahead of its first

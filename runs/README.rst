@@ -62,6 +62,9 @@ E2   geoduck_arf  5_4_eco       -15.2    not read -1.1      not run   none  not 
 C6   geoduck_arf  4_1_cts       +16.2    0        +9.9      not run   none  not read  fifth_pass.rst
 R22  arf_bank     6_final       +19.5    0        +7.7      0         0     52.1      fifth_pass.rst (S19)
 R23  geoduck_arf  6_final       -2.4     -2.4     +6.7      0         0     64.8      fifth_pass.rst (S20)
+C7   geoduck_arf  4_1_cts       +15.0    0        +11.1     not run   none  not read  sixth_pass.rst
+R24  arf_bank     6_final       +20.5    0        +7.3      0         0     52.1      sixth_pass.rst (S21)
+R25  geoduck_arf  6_final       -3.9     -4.7     +6.8      0         0     64.8      sixth_pass.rst (S22)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -91,7 +94,11 @@ fifth pass's ECO round on a copy of R21's routed database, not routed; its
 timing is the check's before repair. C6 is a trial of the clock balance at
 the clock step on R21's placement. R22 is the bank on its new outline, built
 by ``make bank``, and R23 the top built from synthesis on R22's views by
-``make top``; their sign-off runs are steps of ``make signoff``.
+``make top``; their sign-off runs are steps of ``make signoff``. C7 is a
+trial of the sixth pass's clock step on R23's placement. R24 and R25 are
+the bank and the top of ``make signoff`` at ``72cad73`` from an empty build
+folder; R25's third ECO round stopped with an error, and R25 was finished
+by hand from its second round's output, with its timing from S22.
 
 2 Records
 =========
@@ -128,12 +135,16 @@ Record                           Subject
                                  budgets in the flow after the clock step,
                                  two ECO rounds, the banks' clock balance, and
                                  runs E2, C6, R22, R23, S19 and S20
+``sixth_pass.rst``               the top's delay chains trimmed at the clock
+                                 step, a third ECO round, the flow's input
+                                 hold margin, and the run from an empty build
+                                 folder: runs C7, R24, R25, S21 and S22
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
 placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
-and ``geoduck_arf.routed.png`` the routed bank of R22 and the routed top of
-R23 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
+and ``geoduck_arf.routed.png`` the routed bank of R24 and the routed top of
+R25 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
 their final databases). The sign-off runs' figures
 that the record check compares with are in ``signoff.csv``, written by
 ``signoff run --record``.

@@ -12,47 +12,48 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R23): the four banks as hardened blocks in the
+The routed top level (run R25, finished from its second ECO round): the four banks as hardened blocks in the
 corners, the band across the middle with the accumulate ports on the west
 edge, the two staging buffers at its east end, and the APB, clock and scan
-pins in the north channel. The routed bank (run R22) is in
+pins in the north channel. The routed bank (run R24) is in
 `runs/arf_bank.routed.png`.
 
 The targets against the measured results are given in the following table.
-The bank's figures come from run R22, built by `make bank` at commit
-`658eaa2`, and the top's from run R23, built by `make top` at commit
-`06164bd` in the same build folder; the sign-off runs S19 and S20 and the
-own checks are the steps of `make signoff`, run one by one on them
-(records in `runs/fifth_pass.rst`).
+The bank's figures come from run R24 and the top's from run R25, both built
+by one `make signoff` at commit `72cad73` from an empty build folder. That
+run signed off the bank (S21), but the top's third ECO round stopped with
+an error, so R25 was finished by hand from its second ECO round's output
+and signed off (S22) with the own checks at commit `14d3edd` (records in
+`runs/sixth_pass.rst`). Rows marked R22/R23 were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +19.5 ps, TNS 0; TT +148.0 ps, FF +216.0 ps | S19 |
-| Hold, bank, extracted | slack >= 0 | +7.7 ps at FF; +28.8 ps at SS | S19 |
-| Setup at SS, top, extracted | slack >= 0 | **-2.4 ps** at 1 of 10,572 endpoints (`u_skid0.valid0` to `u_bank3/op_addend[320]`); TT +174.8 ps, FF +248.9 ps; shift +852.7 ps | S20 |
-| Hold, top, extracted | slack >= 0 | +6.7 ps at worst (shift, FF); functional +16.8 ps at SS, +11.7 ps at FF | S20 |
-| Port skew at the top's port registers, SS | at most 50 ps | **56.1 ps** at 52 of 2,486 registers; TT 39.2 ps, FF 29.6 ps | S20 |
-| Flat timing across both levels | slack >= 0 | **setup at SS -3.9 ps** at 1 endpoint (into bank 3), out of the banks +142.6 ps; hold at SS +19.9 ps, at FF +6.8 ps; shift setup +852.7 ps, **hold at FF -2.9 ps** at 1 endpoint (`wbrow_ready`), +26.0 ps at SS | `make flat-timing` on R22 and R23 |
-| Bank registers against the top's mean, end of the clock step | balanced | -1.4 to +0.9 ps at SS, -3.1 to -0.1 ps at FF (R21: -27.0 to +28.1 ps at SS) | R23 |
-| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S19 and S20 |
-| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S19 and S20 |
-| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S19 and S20 |
-| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` at `06164bd` |
+| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +20.5 ps, TNS 0; TT +146.3 ps, FF +214.3 ps | S21 |
+| Hold, bank, extracted | slack >= 0 | +7.3 ps at FF; +28.0 ps at SS | S21 |
+| Setup at SS, top, extracted | slack >= 0 | **-3.9 ps** at 2 of 10,572 endpoints (`wbreq_count[1]` to `u_wb_sequencer.current_left[5]`, TNS -4.7 ps); TT +159.2 ps, FF +242.3 ps; shift +852.5 ps | S22 |
+| Hold, top, extracted | slack >= 0 | +6.8 ps at worst (shift, FF); functional +15.6 ps at SS, +11.9 ps at FF | S22 |
+| Port skew at the top's port registers, SS | at most 50 ps | 25.0 ps, 0 of 2,486 registers over; TT 20.9 ps, FF 19.0 ps (S20: 56.1 ps) | S22 |
+| Flat timing across both levels | slack >= 0 | **setup at SS -10.2 ps** at 2 endpoints (`wbreq_count[1]` into the writeback sequencer), into the banks +12.9 ps, out of them +66.6 ps; hold at SS +21.2 ps, at FF +7.3 ps; shift setup +852.5 ps, hold at FF +4.2 ps, at SS +16.3 ps | `make flat-timing` on R24 and R25 |
+| Bank registers against the top's mean, end of the clock step | balanced | +0.2 to +2.6 ps at SS, -1.9 to +1.5 ps at FF (R21: -27.0 to +28.1 ps at SS) | R25 |
+| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S21 and S22 |
+| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S21 and S22 |
+| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S21 and S22 |
+| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` at `72cad73` |
 | SLVT share of cells | at most 32% | bank 23.37%, top 8.82%, whole 18.99% | `make check-vt-share` on R22 and R23 |
 | Bank utilization | 52% within one point | 52.06% | `make check-utilization` on R22 and R23 |
 | Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R22 and R23 |
-| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,825 um2 and 78,698 um2 | S19, S20 |
-| Static IR drop, bank share | 0.75% | 0.453% VDD, 0.485% VSS | S19 |
-| Static IR drop, top share | 2.25% | 1.665% VDD, 1.605% VSS | S20 |
-| Clock slew at every tree pin, SDC limit | 60 ps | bank 50.1 ps at SS; top **62.5 ps** at the `clk` port buffer's input at SS, the only pin over | `make check-clock-slew` on R22 and R23 |
-| Bank input pins over 100 ps transition | none | none | S20 |
+| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,825 um2 and 78,698 um2 | S21, S22 |
+| Static IR drop, bank share | 0.75% | 0.453% VDD, 0.485% VSS | S21 |
+| Static IR drop, top share | 2.25% | 1.665% VDD, 1.605% VSS | S22 |
+| Clock slew at every tree pin, SDC limit | 60 ps | bank 48.1 ps, top 48.2 ps, both at SS (R23: 62.5 ps at the `clk` port buffer's input) | `make check-clock-slew` on R24 and R25 |
+| Bank input pins over 100 ps transition | none | none | S22 |
 | Idle power over full load | at most 15% | 10.3% (5.64 of 54.87 mW, standard cells) | `make check-idle-power` on R22 and R23 |
-| DRC, LVS, router markers | no marker | 0 at both levels (sampled windows), LVS passed; the detailed router's own count 0 at both levels | S19, S20, R22, R23 |
-| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R22 and R23 |
-| No control output unknown after reset, netlists | every output known | passed | `make check-xprop-netlist` on R22 and R23 |
-| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S19, S20 |
+| DRC, LVS, router markers | no marker | 0 at both levels (sampled windows), LVS passed; the detailed router's own count 0 at both levels | S21, S22, R24, R25 |
+| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R24 and R25 |
+| No control output unknown after reset, netlists | every output known | passed | `make check-xprop-netlist` on R24 and R25 |
+| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S21, S22 |
 | Hold buffers, top | reported | 3,866: 3,097 by the end of the clock step, 494 at global routing and 275 in the ECO rounds (R21: 4,544, with 1,153 in its ECO round), most in front of the accumulate skid buffers, whose inputs have a minimum input delay of 0 | `make report-hold-buffers` on R23 |
-| Cells as placed, whole design | about 112,000 (estimate) | 103,468 as sign-off counts placed cells (four banks of 18,068, top 31,196) | S19, S20 |
+| Cells as placed, whole design | about 112,000 (estimate) | 103,414 as sign-off counts placed cells (four banks of 18,061, top 31,170) | S21, S22 |
 
 Memory figures rest on typical-only views and are estimates.
 
@@ -62,39 +63,42 @@ The design is **not signed off**: no single `make signoff` from an empty
 build folder has yet given SIGNOFF PASS at both levels with every own check
 passing.
 
-- The bank gives **SIGNOFF PASS** with 27 checks passed (run S19 on
-  R22), on its new outline of 10,825 um2 at 52.06% utilization.
-- The top gives **SIGNOFF FAIL** with 26 checks passed (run S20 on R23):
-  setup at SS misses by 2.4 ps at one endpoint, from the accumulate skid
-  buffer into bank 3 (open, listed in `signoff/pending`), and the port skew
-  at SS is 56.1 ps against 50 ps at 52 of the writeback sequencer's port
-  registers (failed, now listed). The input paths that failed S17 by
-  34.0 ps pass, no bank input pin is over its transition limit, the
-  router left no marker, and hold, IR drop, DRC and LVS pass.
-- Flat timing fails at two endpoints: setup at SS by 3.9 ps on the same
-  path into bank 3, and hold in shift mode at FF by 2.9 ps from
-  `wbrow_ready`. The banks' register arrival is balanced to the top's
-  mean within 3.1 ps at SS and FF at the clock step.
-- The own clock slew check fails at one pin, the `clk` port buffer's input
-  at 62.5 ps at SS. The other own checks pass: writeback latency 8 cycles,
-  scan 24 of 24 chains, the reset simulations of RTL and netlists, SLVT
-  share, utilization and channels, and idle power at 10.3%.
+- `make signoff` ran at `72cad73` from an empty build folder. The bank
+  gives **SIGNOFF PASS** with 27 checks passed (run S21 on R24). The top's
+  build stopped in its third ECO repair round with RSZ-0074, in the
+  resizer's second slew repair, and the run's later steps failed on the
+  missing final files.
+- R25 was finished by hand from its second ECO round's output. It gives
+  **SIGNOFF FAIL** with 27 checks passed (run S22): setup at SS misses by
+  3.9 ps at 2 endpoints, from `wbreq_count[1]` into the writeback
+  sequencer, where the ECO rounds put three hold buffers on an input path
+  of 450 ps budget (open, listed in `signoff/pending`). The port skew
+  that failed S20 (56.1 ps) reads 25.0 ps, and hold, clocks, IR drop,
+  DRC, LVS and routing pass.
+- Flat timing fails setup at SS by 10.2 ps on the same input path; flat
+  hold passes in both modes (shift at FF +4.2 ps, -2.9 ps in R22/R23).
+- The own clock slew check passes (top 48.2 ps at SS); R23's 62.5 ps at
+  the `clk` port buffer's input came from coupling to `prdata[15]` routed
+  beside the port's net, and the flow keeps no neighbour off that net, so
+  a later route can repeat it. Scan, the netlist reset simulation and the
+  writeback latency pass; the other own checks' rows name their runs.
 
 Open, in the order of the next work:
 
-- The top's setup miss of 2.4 ps into bank 3 and flat timing's two misses
-  (3.9 ps setup, 2.9 ps shift hold). The ECO rounds met each setup miss
-  on estimated wires and found it a few ps short after routing, so a
-  round needs margin on the nets that it creates, or a third round.
-- The port skew of 56.1 ps at SS at the writeback sequencer's port
-  registers, and the `clk` port buffer's input slew of 62.5 ps at SS;
-  neither cause has been traced.
-- One `make signoff` from an empty build folder on a single commit, which
-  the fifth pass did not run: the bank and top were built by `make bank`
-  and `make top` and signed off step by step.
+- The ECO repair's stop (RSZ-0074 at `net12563` in its second slew
+  repair, not cleared by ending and restarting the incremental global
+  route), and the 89 routing markers that the round left when it went on
+  past the stop; until then the flow cannot end the top's ECO stage
+  whenever a third round is needed.
+- The setup miss on the writeback request inputs (-3.9 ps, flat
+  -10.2 ps), which the flow's -10 ps minimum input delay on those inputs
+  brought back; the flow needs a hold margin there that does not cost the
+  450 ps setup budget, or the margin only on `wbrow_ready` and the scan
+  inputs.
+- One `make signoff` from an empty build folder on a single commit that
+  passes.
 - Release 1.0 is not declared. `make handoff` built and checked all 30
-  hand-off views on R22 and R23 (top GDS 88.1 MB, top Liberty 1.05 MB a
-  corner), but the release rests on the single `make signoff` above.
+  hand-off views on R22 and R23, and was not run on R24 and R25.
 
 RTL freeze: the RTL was frozen at commit `0c66b8b`. Commit `2c04443`
 changed two top modules for a reason from the sign-off RTL comparison of
