@@ -129,6 +129,9 @@ iterations (108 after the first), so it was stopped. R25 was then finished
 (fill, final report and GDS) from the second round's output, the database
 that the third check read, and signed off by hand as S22; the own checks
 ran on it at the same time. This is not the flow that ``make`` runs.
+Both changes to the ECO script were then taken back: the first did not
+clear the stop, and the second led to a route with markers, where a stop
+with the error is the safer outcome.
 
 6 Top Sign-off, S22
 ===================

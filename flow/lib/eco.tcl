@@ -71,18 +71,11 @@ proc ::eco_repair {} {
 
   # Hold buffers can land ahead of long wires, so slew and load are
   # repaired again after them. Their new nets carry no extracted wire, and
-  # the next round's extraction judges them. The second repair builds each
-  # net's tree from the incremental global route, and in run R25's third
-  # round it stopped with RSZ-0074 at net12563, whose route reached 1 of its
-  # 4 pins, also with the global route ended and restarted before it. The
-  # round then goes on without it, with a warning: the next check judges
-  # slew on extracted wires and starts another round for what is left.
+  # the next round's extraction judges them.
   global_route -start_incremental
   repair_design_helper
   repair_timing_helper
-  if {[catch {repair_design_helper} message]} {
-    utl::warn FLW 9406 "eco: second slew repair stopped, left to the next check: $message"
-  }
+  repair_design_helper
   detailed_placement
 
   # Nets whose cells changed or moved lose their wires and are routed again
