@@ -192,3 +192,7 @@ targets table with the runs that made them.
 - The fix for RSZ-0074 in the ECO repair was not found; going past it left
   the third round's routing with 89 markers.
 - ``make handoff`` was not run on R24 and R25.
+- ``make report-hold-buffers`` was not run on R25: started in the clone at
+  ``14d3edd``, whose ECO script differed from the build's, it began to
+  rebuild the bank's ECO and finish stages and was stopped. R25's final
+  netlist holds 3,884 instances named as hold buffers.

@@ -24,7 +24,7 @@ by one `make signoff` at commit `72cad73` from an empty build folder. That
 run signed off the bank (S21), but the top's third ECO round stopped with
 an error, so R25 was finished by hand from its second ECO round's output
 and signed off (S22) with the own checks at commit `14d3edd` (records in
-`runs/sixth_pass.rst`). Rows marked R22/R23 were not measured again.
+`runs/sixth_pass.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,20 +39,20 @@ and signed off (S22) with the own checks at commit `14d3edd` (records in
 | Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S21 and S22 |
 | Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S21 and S22 |
 | Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` at `72cad73` |
-| SLVT share of cells | at most 32% | bank 23.37%, top 8.82%, whole 18.99% | `make check-vt-share` on R22 and R23 |
-| Bank utilization | 52% within one point | 52.06% | `make check-utilization` on R22 and R23 |
-| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R22 and R23 |
+| SLVT share of cells | at most 32% | bank 23.38%, top 8.85%, whole 19.00% | `make check-vt-share` on R24 and R25 |
+| Bank utilization | 52% within one point | 52.05% | `make check-utilization` on R24 and R25 |
+| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R24 and R25 |
 | Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,825 um2 and 78,698 um2 | S21, S22 |
 | Static IR drop, bank share | 0.75% | 0.453% VDD, 0.485% VSS | S21 |
 | Static IR drop, top share | 2.25% | 1.665% VDD, 1.605% VSS | S22 |
 | Clock slew at every tree pin, SDC limit | 60 ps | bank 48.1 ps, top 48.2 ps, both at SS (R23: 62.5 ps at the `clk` port buffer's input) | `make check-clock-slew` on R24 and R25 |
 | Bank input pins over 100 ps transition | none | none | S22 |
-| Idle power over full load | at most 15% | 10.3% (5.64 of 54.87 mW, standard cells) | `make check-idle-power` on R22 and R23 |
+| Idle power over full load | at most 15% | 10.2% (5.61 of 54.86 mW, standard cells) | `make check-idle-power` on R24 and R25 |
 | DRC, LVS, router markers | no marker | 0 at both levels (sampled windows), LVS passed; the detailed router's own count 0 at both levels | S21, S22, R24, R25 |
 | Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R24 and R25 |
 | No control output unknown after reset, netlists | every output known | passed | `make check-xprop-netlist` on R24 and R25 |
 | Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S21, S22 |
-| Hold buffers, top | reported | 3,866: 3,097 by the end of the clock step, 494 at global routing and 275 in the ECO rounds (R21: 4,544, with 1,153 in its ECO round), most in front of the accumulate skid buffers, whose inputs have a minimum input delay of 0 | `make report-hold-buffers` on R23 |
+| Hold buffers, top | reported | 3,884 hold buffers in R25's final netlist, counted by instance name; `make report-hold-buffers`, which splits them by stage, was not run on R25 (R23: 3,866) | R25 |
 | Cells as placed, whole design | about 112,000 (estimate) | 103,414 as sign-off counts placed cells (four banks of 18,061, top 31,170) | S21, S22 |
 
 Memory figures rest on typical-only views and are estimates.
