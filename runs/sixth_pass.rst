@@ -5,7 +5,7 @@ Sixth Pass, Runs C7, R24, R25, S21 and S22
 1 Changes
 =========
 
-The sixth pass made three changes aimed at the top's misses of S20 and
+The sixth pass made four changes aimed at the top's misses of S20 and
 flat timing, and then ran one ``make signoff`` at commit ``72cad73`` from a
 fresh clone with an empty build folder. The changes are listed in the
 following table.
@@ -13,12 +13,13 @@ following table.
 =================================== ============================================
 Change                              Cause
 =================================== ============================================
-the top's clock step takes out the  52 port registers behind one chain, the
+the top's clock step takes out the  the registers behind one chain, the
 delay buffer of a tree-builder      writeback sequencer's among them, read up to
-chain next to its registers while   56.1 ps after the mean at SS against the
-that brings their mean nearer the   50 ps port skew limit (S20); on R23's clock
-mean of all registers at SS         database they read 35.7 ps at the latest
-                                    on the step's own estimate
+chain next to its registers while   56.1 ps after the mean at SS, and 52 port
+that brings their mean nearer the   registers were over the 50 ps port skew
+mean of all registers at SS         limit (S20); on R23's clock database those
+                                    registers read 35.7 ps at the latest on
+                                    placement parasitics
 up to three ECO repair rounds and   two rounds left the top 2.4 ps short at SS
 a fourth check                      (R23's third check)
 in the flow only, a minimum input   flat timing counts the input budgets from
@@ -71,7 +72,7 @@ setup, func, SS / TT / FF     +20.5 / +146.3 /      +19.5 / +148.0 /
                               +214.3 ps             +216.0 ps
 hold, SS / TT / FF            +28.0 / +13.8 / +7.3  +28.8 / +14.9 / +7.7
                               ps                    ps
-port skew at SS               30.0 ps               not listed here
+port skew at SS               30.0 ps               31.8 ps
 IR drop, VDD / VSS            0.453 / 0.485%        0.453 / 0.485%
 DRC, router markers           0, 0                  0, 0
 utilization                   52.05%                52.06%
