@@ -118,10 +118,16 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 15 minutes from a clean clone at
-commit `aaf619c`):
+Test command (what `.ci/run` calls; 17 minutes from a clean clone at
+commit `72cad73` with `NUM_CORES=4`):
 
     make ci
+
+The flow runs the bank with 8 threads and the top with 10, the counts that
+the recorded runs used, since a run repeats its layout exactly only at the
+same count; `NUM_CORES=N` on the command line sets both. A full
+`make signoff` takes about five hours here (bank about 50 minutes, the
+top's routing about an hour and its ECO rounds up to two hours).
 
 Other targets:
 
