@@ -112,9 +112,9 @@ $(call STAMP,$(1))/route.done: $(call STAMP,$(1))/route.key $(call STAMP,$(1))/c
 # The ECO rounds read the routed database and write the one that the finish
 # stage reads, so a rerun starts from the routing again. A round repairs the
 # misses of the extracted layout and routes the changed nets. Each later
-# round judges the earlier one's new nets on their routed wires; up to three
-# rounds repair, since two left the top 2.4 ps short at SS (run R23), and a
-# fourth check only reports what is left.
+# round judges the earlier one's new nets on their routed wires, and repairs
+# slew at the hold buffers of the one before. Up to four rounds repair, and
+# a fifth check only reports what is left.
 $(call STAMP,$(1))/eco.key: $(call STAMP,$(1))/route.key FORCE
 	@$(KEY) $$@ Eco flow/$(1)/config.mk $$< flow/lib/eco.tcl $(3)
 
@@ -123,11 +123,11 @@ $(call STAMP,$(1))/eco.done: $(call STAMP,$(1))/eco.key $(call STAMP,$(1))/route
 	cp $(call RESULTS,$(1))/5_3_routed.odb $(call RESULTS,$(1))/5_4_eco_in.odb
 	cp $(call RESULTS,$(1))/5_3_routed.sdc $(call RESULTS,$(1))/5_4_eco_in.sdc
 	: > build/$(1)/eco.log
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5; do \
 	  echo "$(1): ECO check $$$$round"; \
 	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$$$round ECO_STEP=check \
 	    ECO_ODB=5_4_eco_in.odb ECO_SDC=5_4_eco_in.sdc >> build/$(1)/eco.log 2>&1; \
-	  if [ "$$$$(cat $(call RESULTS,$(1))/5_4_eco.misses)" != 1 ] || [ $$$$round = 4 ]; then break; fi; \
+	  if [ "$$$$(cat $(call RESULTS,$(1))/5_4_eco.misses)" != 1 ] || [ $$$$round = 5 ]; then break; fi; \
 	  echo "$(1): ECO repair $$$$round"; \
 	  $(call ORFS,$(1)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_$$$$round ECO_STEP=repair \
 	    ECO_ODB=5_4_eco_in.odb ECO_SDC=5_4_eco_in.sdc >> build/$(1)/eco.log 2>&1; \

@@ -29,12 +29,16 @@ set_load 10 [get_ports {prdata* pready pslverr}]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# The flow repairs hold on the writeback and scan inputs against a minimum
-# input delay 10 ps under the budget. Flat timing counts the budget from the
-# register nearest the mean of all registers, a bank's, which read about
-# 10 ps before the top's reference at FF (-2.9 ps from wbrow_ready in shift
-# mode, flat timing on R22 and R23), and the top's flow sees only its own
-# registers. Sign-off and the hand-off views keep the budget of 0.
+# The flow repairs hold from wbrow_ready and the scan inputs against a
+# minimum input delay 10 ps under the budget. Flat timing counts the budget
+# from the register nearest the mean of all registers, a bank's, which read
+# about 10 ps before the top's reference at FF (-2.9 ps from wbrow_ready in
+# shift mode, flat timing on R22 and R23), and the top's flow sees only its
+# own registers. The writeback request inputs keep 0, since no path from
+# them was among the ten worst of flat hold at FF on R22 and R23 (all above
+# +15 ps), and the hold buffers that the margin put on their 450 ps paths
+# cost setup at SS (-3.9 ps, S22). Sign-off and the hand-off views keep the
+# budget of 0.
 set flow_min_input [expr {[info exists ::arf_flow_constraints] ? -10 : 0}]
 
 # Accumulate ports
@@ -47,7 +51,7 @@ set_output_delay {*}$core -min 0   [get_ports {acc0_ready acc1_ready}]
 
 # Writeback request
 set_input_delay  {*}$core -max 450 [get_ports {wbreq_valid wbreq_base* wbreq_stride* wbreq_count* wbreq_mode}]
-set_input_delay  {*}$core -min $flow_min_input [get_ports {wbreq_valid wbreq_base* wbreq_stride* wbreq_count* wbreq_mode}]
+set_input_delay  {*}$core -min 0   [get_ports {wbreq_valid wbreq_base* wbreq_stride* wbreq_count* wbreq_mode}]
 set_output_delay {*}$core -max 450 [get_ports wbreq_ready]
 set_output_delay {*}$core -min 0   [get_ports wbreq_ready]
 

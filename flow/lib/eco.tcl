@@ -4,7 +4,7 @@
 
 # A round reads the routed database with extracted parasitics at both
 # corners and repairs what the placement estimate missed: setup, hold, slew
-# and load. The flow runs up to three rounds and checks the result of
+# and load. The flow runs up to four rounds and checks the result of
 # each. Changed cells are legalized, their nets rerouted, and the fillers put
 # back. Without a miss the routed files pass through unchanged.
 # ECO_STEP check extracts and writes the verdict, ECO_STEP repair works on a
@@ -69,13 +69,15 @@ proc ::eco_repair {} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Hold buffers can land ahead of long wires, so slew and load are
-  # repaired again after them. Their new nets carry no extracted wire, and
-  # the next round's extraction judges them.
+  # Slew and load come before timing. A second repair_design after
+  # repair_timing estimated every net from the incremental global route
+  # instead of the extracted SPEF, and stopped with RSZ-0074 at a net that
+  # the round had not touched (R25, third round, net12563: route to 1 of its
+  # 4 pins, also with the global route ended and restarted). Slew at the
+  # hold buffers is judged by the next round's check on routed wires.
   global_route -start_incremental
   repair_design_helper
   repair_timing_helper
-  repair_design_helper
   detailed_placement
 
   # Nets whose cells changed or moved lose their wires and are routed again
