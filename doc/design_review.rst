@@ -18,12 +18,15 @@ from a second review of the specification.
 ==========
 
 Section numbers refer to the Geoduck-ARF Specification. Every row is
-closed by the test or run named in its last column. R1 and R3 are closed by
-the latency script (8 cycles for every bank, counts 1 and 64, both modes)
-and by the sign-off bench on both routed levels (500 rows per 1,000 cycles
-with four converters). R9 was open until run S10, when the top's grid
-dropped 1.65% against its 2.25% share, and it has passed in every top
-sign-off run since. The findings are listed in the following table.
+closed by the test or run named in its last column, and each of them was
+run again in the ``make signoff`` of commit ``1f2defd`` (runs R26, R27, S23
+and S24). R1 and R3 are closed by the latency script (8 cycles for every
+bank, counts 1 and 64, both modes) and by the sign-off bench on both routed
+levels (500 rows per 1,000 cycles with four converters). R6 and R7 are
+closed by the top's placement and routing in R27, and R8 by the sdc check
+of S23 and S24. R9 was open until run S10, when the top's
+grid dropped 1.65% against its 2.25% share; S24 reads 1.665% on VDD and
+1.605% on VSS. The findings are listed in the following table.
 
 ==== ========================================== ======== ========================================== ==================================
 Row  Failing case                               Severity Fix                                        Covered by

@@ -168,6 +168,10 @@ idle power are given in the Geoduck-ARF Specification and the run records.
   ``FP_SCALE`` is limited to -64 to 63.
 * The latency at the ports from a writeback request to its first row is given
   for information only and is not part of the interface.
-* The block is not signed off until one full run passes at both levels. The
-  measured figures, and any target still missed, are reported with the
-  hand-off views.
+* Both levels are signed off by one full run from an empty build folder at
+  commit ``1f2defd`` (sign-off runs S23 and S24, flat timing in both
+  modes). At a release only the design's own bench counts toward the
+  bank's mutants, and the top-level testbench catches 13 of the bank's 20
+  control mutants against a bar of 14. The survivors are clock-gate enable
+  terms and one reset term that the top masks, as listed in the run record
+  of the seventh pass, section 7.

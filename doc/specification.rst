@@ -466,17 +466,18 @@ Ports               Top's share    Bank's share   Input transition Load
 ``ret_*``           0.55 ns        0.45 ns        none             5 fF, 10 fF shift
 =================== ============== ============== ================ ===================
 
-The worst slack measured flat at each bank's boundary in runs R22 and R23
-(``make flat-timing``, functional mode, setup at SS and hold at FF) is given
-in the following table.
+The worst slack measured flat at each bank's boundary in runs R26 and R27
+(``make flat-timing`` in the ``make signoff`` of commit ``1f2defd``,
+functional mode, setup at SS and hold at FF) is given in the following
+table.
 
 ========== ============= ============== ============= ==============
 Bank       Setup in      Setup out      Hold in       Hold out
 ========== ============= ============== ============= ==============
-u_bank0    +35.7 ps      +179.8 ps      +27.8 ps      +63.2 ps
-u_bank1    +12.2 ps      +142.6 ps      +43.3 ps      +50.2 ps
-u_bank2    +39.8 ps      +169.1 ps      +68.5 ps      +16.3 ps
-u_bank3    -3.9 ps       +253.8 ps      +59.1 ps      +6.8 ps
+u_bank0    +44.0 ps      +74.3 ps       +29.5 ps      +61.8 ps
+u_bank1    +17.0 ps      +170.1 ps      +32.6 ps      +49.2 ps
+u_bank2    +32.3 ps      +175.5 ps      +69.7 ps      +21.3 ps
+u_bank3    +12.6 ps      +280.1 ps      +71.4 ps      +11.5 ps
 ========== ============= ============== ============= ==============
 
 One set of bank constraints must hold in all four placements, because the bank
@@ -698,8 +699,8 @@ table.
 =========== ======== ========== ==============================
 Level       Share    Drop (mV)  Measured, VDD and VSS
 =========== ======== ========== ==============================
-bank        0.75%    5.25       0.453%, 0.485% (run S19)
-top         2.25%    15.75      1.665%, 1.605% (run S20)
+bank        0.75%    5.25       0.453%, 0.485% (run S23)
+top         2.25%    15.75      1.665%, 1.605% (run S24)
 total       3.00%    21.00      2.118%, 2.090%
 =========== ======== ========== ==============================
 
@@ -779,7 +780,7 @@ registers is taken out while that brings the mean of those registers
 nearer the mean of all registers at the slow corner. In run R23, without
 this step, the 52 port registers behind one chain read up to 56.1 ps after
 the mean on the routed layout against the 50 ps port skew limit; in run
-R25 the step took out two buffers and the port skew read 25.0 ps.
+R27 the step took out two buffers and the port skew read 24.4 ps.
 
 The four banks and the top's registers are then balanced at the slow
 corner, after the staging buffers are hung and the tree is upsized. The
@@ -787,18 +788,18 @@ earliest of the five branches gets one more buffer ahead of its first
 buffer, of the size that leaves the least spread between the five, until
 no buffer narrows it. Each branch's buffers that drive a single buffer
 input, and each bank's buffer at its clock pin, are then downsized toward
-the latest branch, the pin's slew held under 45 ps. In run R23 the north
+the latest branch, the pin's slew held under 45 ps. In run R27 the north
 banks took two BUFx12 each and the top one BUFx3, and the arrivals at the
 end of the clock step are given in the following table.
 
 =============== ============== ============== =============================
 Registers       SS (ps)        FF (ps)        Against the top's mean, SS, FF
 =============== ============== ============== =============================
-top, mean       481.9          292.4
-``u_bank0``     482.8          289.3          +0.9, -3.1
-``u_bank1``     482.8          289.3          +0.9, -3.1
-``u_bank2``     480.5          292.2          -1.4, -0.2
-``u_bank3``     480.6          292.3          -1.3, -0.1
+top, mean       478.2          290.0
+``u_bank0``     480.5          288.1          +2.3, -1.9
+``u_bank1``     480.8          288.3          +2.6, -1.7
+``u_bank2``     479.0          291.5          +0.8, +1.5
+``u_bank3``     478.4          291.1          +0.2, +1.1
 =============== ============== ============== =============================
 
 The bank figures are the arrival at the bank's clock pin plus the bank's
@@ -977,3 +978,28 @@ through global placement, ``signoff run --early`` on each level, and the
 floorplan check. The
 full run rebuilds both levels from a clean checkout to GDS. It runs outside CI,
 and until it passes each miss stands in the pending list with its figure.
+
+11.5 Measured Results
+---------------------
+
+The figures that the hand-off reports are given in the following table.
+They come from the ``make signoff`` of commit ``1f2defd``, started from an
+empty build folder (runs R26, R27, S23 and S24). Power figures rest on the
+memories' typical-only views and are estimates.
+
+=============================== ============== ===================================== ===================
+Figure                          Limit          Measured                              Run
+=============================== ============== ===================================== ===================
+writeback latency, request to   at most 8      8 cycles for every bank as the first  ``make
+staging write, farthest bank,   cycles         index, counts 1 and 64, wide and      check-latency``
+no contention                                  integer mode
+rows of a 64-row request        2 cycles apart 2 cycles apart                        ``make
+                                                                                     check-latency``
+standard-cell power, full load  reported       54.860 mW                             ``make
+(sustained workload)                                                                 check-idle-power``
+standard-cell power, idle       at most 15% of 5.611 mW, 10.23% of full load         ``make
+                                full load                                            check-idle-power``
+setup at SS, flat               slack >= 0     +12.6 ps                              ``make flat-timing``
+hold at FF, flat                slack >= 0     +7.3 ps functional, +4.2 ps shift     ``make flat-timing``
+=============================== ============== ===================================== ===================
+

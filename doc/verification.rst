@@ -154,15 +154,15 @@ a copy of the top netlist, ties the reset input of the copy inactive and
 passes only if the check fails on ``acc0_ready``. Synthesis shares that
 reset term with ``ready_q``, which keeps its reset.
 
-The netlist run was made on the routed bank and on the top after its clock
-tree, because the top's final netlist did not exist yet. Every ready, valid,
-last, ``pready`` and ``pslverr`` output is known in its window, the
-registers read their reset values and the row is correct, so no output was
-found that the gates leave unknown where the RTL resolves it. The check
-fails on seven scan outputs. Each of them is the end of a chain whose last
-register has no reset, and the RTL ties ``scan_out`` to 0 because the chains
-are stitched after synthesis, so the RTL run cannot show them. The chain
-ends are given in the following table.
+The first netlist run was made on the routed bank and on the top after its
+clock tree, because the top's final netlist did not exist yet. Every ready,
+valid, last, ``pready`` and ``pslverr`` output was known in its window, the
+registers read their reset values and the row was correct, so no output was
+found that the gates leave unknown where the RTL resolves it. That run
+failed on seven scan outputs. Each of them was the end of a chain whose
+last register has no reset, and the RTL ties ``scan_out`` to 0 because the
+chains are stitched after synthesis, so the RTL run cannot show them. The
+chain ends of that run are given in the following table.
 
 =================== ============================================ ==============================
 Output              Last register of the chain                   Known from
@@ -173,13 +173,12 @@ Output              Last register of the chain                   Known from
 ``scan_out[4b+6]``  ``g_lane[7].u_lane.result_b2[25]`` of bank b  the clear of the wide region
 =================== ============================================ ==============================
 
-The chain order follows placement, so another netlist can end on other
-registers. In functional operation the scan outputs carry these registers'
-data, and the interface specification gives them no value there. The check
-fails until every chain ends on a register with a reset, ``scan_out`` is
-held at 0 while ``scan_en`` is 0, or the specification takes the scan
-outputs out of the rule. A netlist run takes about 20 s and the bad case
-about 55 s.
+On the final netlists of runs R24 to R27 the check passes, scan outputs
+included. The chain order follows placement, so another netlist can again
+end a chain on a register without a reset, and the check then fails in the
+same way. In functional operation the scan outputs carry their last
+registers' data, and the interface specification gives them no value
+there. A netlist run takes about 20 s and the bad case about 55 s.
 
 6 Scan Shift
 ============
@@ -200,8 +199,11 @@ enable in a copy of the bank netlist and passes only if both chains fail.
 
 No test pattern generation or fault simulation has been run on the scan
 chains, so the scan check shows that the chains shift, not what faults they
-reach. The hand-off views of ``make handoff`` were built on runs R22 and
-R23, and its check found all 30 present, non-empty and standalone, but no
-view has been read back by a parent flow. The idle-power check propagates activity without glitches. Results
+reach. The hand-off views of ``make handoff`` were built on runs R26 and
+R27, and its check found all 30 present, non-empty and standalone, but no
+view has been read back by a parent flow. ``signoff run --release`` fails
+on the bank's control mutants, 13 of 20 caught by the top-level testbench
+against a bar of 14; no test was added for the seven survivors, and none
+was shown equivalent by a proof. The idle-power check propagates activity without glitches. Results
 of the own checks on the final layout are given in the run record, with the
 run that made them.

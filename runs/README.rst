@@ -65,6 +65,9 @@ R23  geoduck_arf  6_final       -2.4     -2.4     +6.7      0         0     64.8
 C7   geoduck_arf  4_1_cts       +15.0    0        +11.1     not run   none  not read  sixth_pass.rst
 R24  arf_bank     6_final       +20.5    0        +7.3      0         0     52.1      sixth_pass.rst (S21)
 R25  geoduck_arf  6_final       -3.9     -4.7     +6.8      0         0     64.8      sixth_pass.rst (S22)
+E3   geoduck_arf  5_4_eco       +18.6    not read +3.1      not run   none  not read  seventh_pass.rst
+R26  arf_bank     6_final       +20.5    0        +7.3      0         0     52.1      seventh_pass.rst (S23)
+R27  geoduck_arf  6_final       +17.1    0        +6.0      0         0     64.8      seventh_pass.rst (S24)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -98,7 +101,11 @@ by ``make bank``, and R23 the top built from synthesis on R22's views by
 trial of the sixth pass's clock step on R23's placement. R24 and R25 are
 the bank and the top of ``make signoff`` at ``72cad73`` from an empty build
 folder; R25's third ECO round stopped with an error, and R25 was finished
-by hand from its second round's output, with its timing from S22.
+by hand from its second round's output, with its timing from S22. E3 is
+the seventh pass's ECO round on a copy of R25's routed database, stopped
+in its first routing; its timing is the first check's. R26 and R27 are the
+bank and the top of ``make signoff`` at ``1f2defd`` from an empty build
+folder, with every step of the flow and of the sign-off run by ``make``.
 
 2 Records
 =========
@@ -139,12 +146,19 @@ Record                           Subject
                                  step, a third ECO round, the flow's input
                                  hold margin, and the run from an empty build
                                  folder: runs C7, R24, R25, S21 and S22
+``seventh_pass.rst``             the writeback request inputs out of the
+                                 flow's input hold margin, ECO rounds without
+                                 their second slew repair, and the run from
+                                 an empty build folder that signed off both
+                                 levels: runs E3, R26, R27, S23 and S24
+``flat_timing.rst``              the worst paths of flat timing per mode and
+                                 corner on R26 and R27
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
 placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
-and ``geoduck_arf.routed.png`` the routed bank of R24 and the routed top of
-R25 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
+and ``geoduck_arf.routed.png`` the routed bank of R26 and the routed top of
+R27 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
 their final databases). The sign-off runs' figures
 that the record check compares with are in ``signoff.csv``, written by
 ``signoff run --record``.

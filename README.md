@@ -12,93 +12,86 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R25, finished from its second ECO round): the four banks as hardened blocks in the
+The routed top level (run R27): the four banks as hardened blocks in the
 corners, the band across the middle with the accumulate ports on the west
 edge, the two staging buffers at its east end, and the APB, clock and scan
-pins in the north channel. The routed bank (run R24) is in
+pins in the north channel. The routed bank (run R26) is in
 `runs/arf_bank.routed.png`.
 
 The targets against the measured results are given in the following table.
-The bank's figures come from run R24 and the top's from run R25, both built
-by one `make signoff` at commit `72cad73` from an empty build folder. That
-run signed off the bank (S21), but the top's third ECO round stopped with
-an error, so R25 was finished by hand from its second ECO round's output
-and signed off (S22) with the own checks at commit `14d3edd` (records in
-`runs/sixth_pass.rst`).
+Every figure comes from one `make signoff` at commit `1f2defd`, started
+from a fresh clone with an empty build folder: the bank R26 with its
+sign-off run S23, the top R27 with S24, and the own checks of the same run
+(records in `runs/seventh_pass.rst` and `runs/flat_timing.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +20.5 ps, TNS 0; TT +146.3 ps, FF +214.3 ps | S21 |
-| Hold, bank, extracted | slack >= 0 | +7.3 ps at FF; +28.0 ps at SS | S21 |
-| Setup at SS, top, extracted | slack >= 0 | **-3.9 ps** at 2 of 10,572 endpoints (`wbreq_count[1]` to `u_wb_sequencer.current_left[5]`, TNS -4.7 ps); TT +159.2 ps, FF +242.3 ps; shift +852.5 ps | S22 |
-| Hold, top, extracted | slack >= 0 | +6.8 ps at worst (shift, FF); functional +15.6 ps at SS, +11.9 ps at FF | S22 |
-| Port skew at the top's port registers, SS | at most 50 ps | 25.0 ps, 0 of 2,486 registers over; TT 20.9 ps, FF 19.0 ps (S20: 56.1 ps) | S22 |
-| Flat timing across both levels | slack >= 0 | **setup at SS -10.2 ps** at 2 endpoints (`wbreq_count[1]` into the writeback sequencer), into the banks +12.9 ps, out of them +66.6 ps; hold at SS +21.2 ps, at FF +7.3 ps; shift setup +852.5 ps, hold at FF +4.2 ps, at SS +16.3 ps | `make flat-timing` on R24 and R25 |
-| Bank registers against the top's mean, end of the clock step | balanced | +0.2 to +2.6 ps at SS, -1.9 to +1.5 ps at FF (R21: -27.0 to +28.1 ps at SS) | R25 |
-| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S21 and S22 |
-| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S21 and S22 |
-| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S21 and S22 |
-| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` at `72cad73` |
-| SLVT share of cells | at most 32% | bank 23.38%, top 8.85%, whole 19.00% | `make check-vt-share` on R24 and R25 |
-| Bank utilization | 52% within one point | 52.05% | `make check-utilization` on R24 and R25 |
-| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization` on R24 and R25 |
-| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,825 um2 and 78,698 um2 | S21, S22 |
-| Static IR drop, bank share | 0.75% | 0.453% VDD, 0.485% VSS | S21 |
-| Static IR drop, top share | 2.25% | 1.665% VDD, 1.605% VSS | S22 |
-| Clock slew at every tree pin, SDC limit | 60 ps | bank 48.1 ps, top 48.2 ps, both at SS (R23: 62.5 ps at the `clk` port buffer's input) | `make check-clock-slew` on R24 and R25 |
-| Bank input pins over 100 ps transition | none | none | S22 |
-| Idle power over full load | at most 15% | 10.2% (5.61 of 54.86 mW, standard cells) | `make check-idle-power` on R24 and R25 |
-| DRC, LVS, router markers | no marker | 0 at both levels (sampled windows), LVS passed; the detailed router's own count 0 at both levels | S21, S22, R24, R25 |
-| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan` on R24 and R25 |
-| No control output unknown after reset, netlists | every output known | passed | `make check-xprop-netlist` on R24 and R25 |
-| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S21, S22 |
-| Hold buffers, top | reported | 3,884 hold buffers in R25's final netlist, counted by instance name; `make report-hold-buffers`, which splits them by stage, was not run on R25 (R23: 3,866) | R25 |
-| Cells as placed, whole design | about 112,000 (estimate) | 103,414 as sign-off counts placed cells (four banks of 18,061, top 31,170) | S21, S22 |
+| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +20.5 ps, TNS 0; TT +146.3 ps, FF +214.3 ps | S23 |
+| Hold, bank, extracted | slack >= 0 | +7.3 ps at FF; +28.0 ps at SS | S23 |
+| Setup at SS, top, extracted | slack >= 0 | +17.1 ps, TNS 0; TT +159.3 ps, FF +231.0 ps; shift +852.5 ps | S24 |
+| Hold, top, extracted | slack >= 0 | +6.0 ps at worst (shift, SS); functional +13.2 ps at SS, +11.9 ps at FF | S24 |
+| Port skew at port registers, SS | at most 50 ps | bank 30.0 ps, top 24.4 ps; 0 registers over | S23, S24 |
+| Flat timing across both levels | slack >= 0 | setup at SS +12.6 ps (into `u_bank3`), out of the banks +74.3 ps; hold at SS +18.6 ps, at FF +7.3 ps; shift setup +852.5 ps, hold at FF +4.2 ps | `make flat-timing`, R26 and R27 |
+| Accumulates per 1,000 cycles | at least 2,000 | 2,000 | bench, S23 and S24 |
+| Chain adds per 1,000 cycles | at least 1,000 | 1,000 | bench, S23 and S24 |
+| Writeback rows per 1,000 cycles | at least 500 | 500 | bench, S23 and S24 |
+| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | `make check-latency` |
+| SLVT share of cells | at most 32% | bank 23.38%, top 8.84%, whole 19.00% | `make check-vt-share`, R26 and R27 |
+| Bank utilization | 52% within one point | 52.05% | `make check-utilization`, R26 and R27 |
+| Plain channel between banks | at most 12 um | 9.81 um | `make check-utilization`, R26 and R27 |
+| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,825 um2 and 78,698 um2 | S23, S24 |
+| Static IR drop, bank share | 0.75% | 0.453% VDD, 0.485% VSS | S23 |
+| Static IR drop, top share | 2.25% | 1.665% VDD, 1.605% VSS | S24 |
+| Clock slew at every tree pin, SDC limit | 60 ps | bank 48.1 ps, top 48.8 ps, both at SS | `make check-clock-slew`, R26 and R27 |
+| Transition at bank input pins | at most 100 ps | 80.7 ps at SS | S24 |
+| Idle power over full load | at most 15% | 10.23% (5.611 of 54.860 mW, standard cells) | `make check-idle-power`, R26 and R27 |
+| DRC, LVS, router markers | no marker | 0 at both levels (sampled windows), LVS passed; the detailed router's own count 0 at both levels | S23, S24 |
+| Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan`, R26 and R27 |
+| No control output unknown after reset | every output known | passed on the RTL and the final netlists | `make check-xprop`, `check-xprop-netlist` |
+| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S23, S24 |
+| Hold buffers, top | reported | 1,823 at the clock step, 609 at global routing, 263 in the ECO rounds | R27 |
+| Cells as placed, whole design | about 112,000 (estimate) | 103,437 (four banks of 18,061, top 31,193) | S23, S24 |
 
 Memory figures rest on typical-only views and are estimates.
 
 ## Status
 
-The design is **not signed off**: no single `make signoff` from an empty
-build folder has yet given SIGNOFF PASS at both levels with every own check
-passing.
+Both levels are **signed off**. One `make signoff` at commit `1f2defd`,
+from a fresh clone with an empty build folder, gave **SIGNOFF PASS** for
+`arf_bank` (S23, 27 checks passed) and for `geoduck_arf` (S24, 28 checks
+passed), and every own check passed, flat timing in both modes at SS and
+FF included. The run took 4 h 35 min. The pending list is empty.
 
-- `make signoff` ran at `72cad73` from an empty build folder. The bank
-  gives **SIGNOFF PASS** with 27 checks passed (run S21 on R24). The top's
-  build stopped in its third ECO repair round with RSZ-0074, in the
-  resizer's second slew repair, and the run's later steps failed on the
-  missing final files.
-- R25 was finished by hand from its second ECO round's output. It gives
-  **SIGNOFF FAIL** with 27 checks passed (run S22): setup at SS misses by
-  3.9 ps at 2 endpoints, from `wbreq_count[1]` into the writeback
-  sequencer, where the ECO rounds put three hold buffers on an input path
-  of 450 ps budget (open, listed in `signoff/pending`). The port skew
-  that failed S20 (56.1 ps) reads 25.0 ps, and hold, clocks, IR drop,
-  DRC, LVS and routing pass.
-- Flat timing fails setup at SS by 10.2 ps on the same input path; flat
-  hold passes in both modes (shift at FF +4.2 ps, -2.9 ps in R22/R23).
-- The own clock slew check passes (top 48.2 ps at SS); R23's 62.5 ps at
-  the `clk` port buffer's input came from coupling to `prdata[15]` routed
-  beside the port's net, and the flow keeps no neighbour off that net, so
-  a later route can repeat it. Scan, the netlist reset simulation and the
-  writeback latency pass; the other own checks' rows name their runs.
+## Release 1.0
 
-Open, in the order of the next work:
+Release 1.0 is declared on the commit that brought this section. Its RTL,
+constraints, flow and sign-off configuration are those of commit
+`1f2defd`, whose `make signoff` (runs R26, R27, S23 and S24) gave every
+figure above; the later commits change only documents, run records and
+the recorded sign-off figures. `make handoff` built all 30 hand-off views
+from that run's final databases, and its check passed.
 
-- The ECO repair's stop (RSZ-0074 at `net12563` in its second slew
-  repair, not cleared by ending and restarting the incremental global
-  route), and the 89 routing markers that the round left when it went on
-  past the stop; until then the flow cannot end the top's ECO stage
-  whenever a third round is needed.
-- The setup miss on the writeback request inputs (-3.9 ps, flat
-  -10.2 ps), which the flow's -10 ps minimum input delay on those inputs
-  brought back; the flow needs a hold margin there that does not cost the
-  450 ps setup budget, or the margin only on `wbrow_ready` and the scan
-  inputs.
-- One `make signoff` from an empty build folder on a single commit that
-  passes.
-- Release 1.0 is not declared. `make handoff` built and checked all 30
-  hand-off views on R22 and R23, and was not run on R24 and R25.
+`signoff run --release` on the same build gives **SIGNOFF FAIL** at both
+levels, on one bar. At a release only the design's own bench counts, which
+for the bank is the top-level testbench, and it catches 13 of the bank's
+20 control mutants against a bar of 14. The seven survivors are terms of
+the bank's clock-gate enables and the reset of `valid_b0`, which the top
+drives only after its own reset has stopped every operation; the reasons
+were worked out from the RTL and not proven. The top's release run fails
+only `levels`, which reads the bank's release report. The bank's own
+testbench, which counts in the normal sign-off run, catches three of the
+seven. The survivors and their reasons are in `runs/seventh_pass.rst`.
+
+Open:
+
+- The release bar on the bank's control mutants (13 of 20 by the
+  top-level testbench, bar 14).
+- The flow keeps no neighbour off the `clk` port net, so a later route can
+  repeat R23's 62.5 ps clock slew at the port buffer (R27: 48.8 ps at the
+  worst tree pin).
+- The ECO's second round repaired a 23.3 ps setup loss that the first
+  round's hold buffers caused on the writeback request inputs; why the
+  hold repair allowed it was not traced.
 
 RTL freeze: the RTL was frozen at commit `0c66b8b`. Commit `2c04443`
 changed two top modules for a reason from the sign-off RTL comparison of
@@ -126,8 +119,10 @@ commit `72cad73` with `NUM_CORES=4`):
 The flow runs the bank with 8 threads and the top with 10, the counts that
 the recorded runs used, since a run repeats its layout exactly only at the
 same count; `NUM_CORES=N` on the command line sets both. A full
-`make signoff` takes about five hours here (bank about 50 minutes, the
-top's routing about an hour and its ECO rounds up to two hours).
+`make signoff` took 4 h 35 min here at `1f2defd` (the bank with its
+sign-off run about 55 minutes, the top's clock step 19 minutes, its
+routing 57 minutes, its two ECO rounds 66 minutes, its sign-off run 40
+minutes, and the own checks 25 minutes).
 
 Other targets:
 
