@@ -77,9 +77,9 @@ utilization, placed cells     52.05%, 18,061
 
 The clock step made the same choices as R25's: it took out
 ``delaybuf_2_clk`` and ``delaybuf_3_clk``, kept four chains, and balanced
-the banks' register arrival to within 0.6 ps of the latest branch. Its
-timing repair inserted 1,823 hold buffers (1,148 s), and global routing 609
-more (R25: 429). The detailed router ended with no marker (3,444 s for the
+the banks' register arrival to within 0.6 ps of the latest branch. The
+clock step (1,148 s) left 3,030 hold buffers, and global routing added 609
+(R25: 429). The detailed router ended with no marker (3,444 s for the
 routing stage).
 
 The ECO rounds read as follows.
@@ -198,8 +198,17 @@ proven; the sign-off tool reports none of them as equivalent. The bank's
 own testbench catches 97, 104 and 109, and counts in the normal sign-off
 run, where the bank passes.
 
-8 Hand-off
-==========
+8 Hold Buffers and Hand-off
+===========================
+
+``make report-hold-buffers`` counts 3,902 hold buffers in R27's final
+netlist: 3,030 from the clock step, 609 from global routing and 263 from
+the ECO rounds. Most delay the accumulate skid buffers' inputs and
+registers (``u_skid0`` and ``u_skid1``: 2,872 at the clock step, 548 at
+global routing, 211 in the ECO rounds, where the report counts a buffer
+once for each group of endpoints that it delays). The bank
+R26 holds 3,020 (2,954 from the clock step, 66 from global routing).
+
 
 ``make handoff`` ran on the final databases of the same build after the
 run (477 s) and its check passed: 30 views in ``build/handoff``, each

@@ -49,7 +49,7 @@ sign-off run S23, the top R27 with S24, and the own checks of the same run
 | Scan shift through every chain | every chain | 24 of 24 chains | `make check-scan`, R26 and R27 |
 | No control output unknown after reset | every output known | passed on the RTL and the final netlists | `make check-xprop`, `check-xprop-netlist` |
 | Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | S23, S24 |
-| Hold buffers, top | reported | 1,823 at the clock step, 609 at global routing, 263 in the ECO rounds | R27 |
+| Hold buffers | reported | top 3,902 (3,030 from the clock step, 609 from global routing, 263 from the ECO rounds; most of them on the accumulate skid buffers' paths); bank 3,020 | `make report-hold-buffers`, R26 and R27 |
 | Cells as placed, whole design | about 112,000 (estimate) | 103,437 (four banks of 18,061, top 31,193) | S23, S24 |
 
 Memory figures rest on typical-only views and are estimates.
