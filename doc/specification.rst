@@ -978,6 +978,8 @@ through global placement, ``signoff run --early`` on each level, and the
 floorplan check. The
 full run rebuilds both levels from a clean checkout to GDS. It runs outside CI,
 and until it passes each miss stands in the pending list with its figure.
+The full run of commit ``1f2defd`` passed at both levels with every project
+script, and its figures are given in section 11.5.
 
 11.5 Measured Results
 ---------------------

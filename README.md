@@ -111,8 +111,9 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 17 minutes from a clean clone at
-commit `72cad73` with `NUM_CORES=4`):
+Test command (what `.ci/run` calls; 15 minutes from a clean clone at
+commit `1f2defd` with `NUM_CORES=4` in the environment and an empty
+`HOME`):
 
     make ci
 
