@@ -989,19 +989,18 @@ They come from the ``make signoff`` of commit ``1f2defd``, started from an
 empty build folder (runs R26, R27, S23 and S24). Power figures rest on the
 memories' typical-only views and are estimates.
 
-=============================== ============== ===================================== ===================
-Figure                          Limit          Measured                              Run
-=============================== ============== ===================================== ===================
-writeback latency, request to   at most 8      8 cycles for every bank as the first  ``make
-staging write, farthest bank,   cycles         index, counts 1 and 64, wide and      check-latency``
-no contention                                  integer mode
-rows of a 64-row request        2 cycles apart 2 cycles apart                        ``make
-                                                                                     check-latency``
-standard-cell power, full load  reported       54.860 mW                             ``make
-(sustained workload)                                                                 check-idle-power``
-standard-cell power, idle       at most 15% of 5.611 mW, 10.23% of full load         ``make
-                                full load                                            check-idle-power``
-setup at SS, flat               slack >= 0     +12.6 ps                              ``make flat-timing``
-hold at FF, flat                slack >= 0     +7.3 ps functional, +4.2 ps shift     ``make flat-timing``
-=============================== ============== ===================================== ===================
+====================================== ============== ===================================== =========================
+Figure                                 Limit          Measured                              Run
+====================================== ============== ===================================== =========================
+writeback latency, request to staging  at most 8      8 cycles for every bank as the first  ``make check-latency``
+write, farthest bank, no contention    cycles         index, counts 1 and 64, wide and
+                                                      integer mode
+rows of a 64-row request               2 cycles apart 2 cycles apart                        ``make check-latency``
+standard-cell power, full load         reported       54.860 mW                             ``make check-idle-power``
+(sustained workload)
+standard-cell power, idle              at most 15% of 5.611 mW, 10.23% of full load         ``make check-idle-power``
+                                       full load
+setup at SS, flat                      slack >= 0     +12.6 ps                              ``make flat-timing``
+hold at FF, flat                       slack >= 0     +7.3 ps functional, +4.2 ps shift     ``make flat-timing``
+====================================== ============== ===================================== =========================
 
