@@ -23,6 +23,13 @@ assign_ndr -ndr CLOCK_PORT -net clk
 assign_ndr -ndr CLOCK_PORT -net pclk
 clock_tree::move_to_loads 40 clkbuf_*
 clock_tree::split_load_groups 30 {clkbuf_[1-9]_*u_row_output*}
+
+# The first pass kept clkbuf_2_2_0 of the row output tree 41 um east of its
+# twelve leaf buffers, since its input net then ended there and the move
+# would have lengthened it as much. The moves and twins above carry that
+# net west to the same leaves, so a second pass moves it (89.8 ps at the
+# leaf buffers' inputs at SS, run R29).
+clock_tree::move_to_loads 40 clkbuf_*
 global_connect
 detailed_placement
 
