@@ -76,6 +76,7 @@ C12  arf_bank     4_1_cts       +53.7    0        +11.1     not run   none  not 
 E4   geoduck_arf  5_4_eco       +5.9     not read -8.7      not run   none  stopped   hold_recovery.rst
 R28  arf_bank     6_final       +53.0    0        +6.8      0         0     50.5      hold_recovery.rst (S25)
 R29  geoduck_arf  6_final       +7.5     0        +1.0      0         0     64.7      hold_recovery.rst (S26)
+C13  geoduck_arf  4_1_cts       +19.9    0        +11.2     not run   none  not read  hold_recovery.rst
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -164,8 +165,9 @@ Record                           Subject
 ``hold_recovery.rst``            release 1.1: release 1.0's hold buffers by
                                  class, the bank input budget, scan chains by
                                  clock branch, the ECO repair's estimate of
-                                 new nets, shift mode in the own checks, runs
-                                 C8 to C12, E4, R28, R29, S25 and S26
+                                 new nets, shift mode in the own checks, the
+                                 row output clock slew, runs C8 to C13, E4,
+                                 R28, R29, S25 and S26
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the

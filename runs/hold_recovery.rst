@@ -239,7 +239,7 @@ total                                601      81       682
 ==================================== ======== ======== ========
 
 The bank's utilization fell with its cells, from 52.05% to 50.48% by the
-sign-off count, at the unchanged outline (section 7).
+sign-off count, at the unchanged outline (section 4.7).
 
 4.2 Top, first route of R29
 ---------------------------
@@ -429,12 +429,12 @@ The twelve pins are the inputs of the leaf buffers on
 while their driver ``clkbuf_2_2_0_u_row_output.data_clk`` (BUFx24) stands
 at x 294.9 um. The clock step moves a buffer to its loads when they lie
 more than 40 um away and splits a buffer's loads into groups more than
-30 um apart. On R29 it moved no buffer and split only two others, so this
-driver kept its 40 um wire to twelve BUFx8 inputs. Sign-off passed,
-because its slew check reads register clock pins only, and the ECO
-rounds' last check counted no slew miss, so they left this net as it was. The fix
-belongs to the top's clock step and needs a new top run, which this pass
-had no time for.
+30 um apart. On R29 it moved one other buffer and split three others,
+and this driver kept its 41 um wire to twelve BUFx8 inputs (section 7).
+Sign-off passed, because its slew check reads register clock pins only,
+and the ECO rounds' last check counted no slew miss, so they left this net
+as it was. The fix belongs to the top's clock step and needs a new top run
+(section 7).
 
 The bank's utilization fell with its cells: 50.48% by the own check
 (50.48% by the sign-off count) at the unchanged outline, against 52%
@@ -582,7 +582,50 @@ Release 1.0's shift-mode flat figures in the README are corrected to
 these. Sign-off itself was not affected, since the sign-off command reads
 libraries of its own.
 
-7 Not Run
+7 Row Output Clock Slew, C13
+============================
+
+The clock step's first pass of ``move_to_loads`` visits the row output
+tree's level-two buffers before the load groups are split. When it reached
+``clkbuf_2_2_0_u_row_output.data_clk``, every other load of its input net
+``clknet_0_u_row_output.data_clk`` still stood near the root buffer at
+x 294.9 um, so the move would have lengthened that net by about as much as
+it saved, and the rule left the buffer in place. The split that follows
+put three twins and one moved buffer beside the same leaf buffers at
+x 251 to 257 um, which carried the input net west. The clock step now runs
+a second pass after the split (``b2afbe3``).
+
+C13 is the top's clock step alone, run from R29's placement on R28's bank
+views at ``b2afbe3`` (10 threads). Its log shows the second pass:
+
+::
+
+    [INFO FLW-9216] clock_tree: clkbuf_2_2_0_u_row_output.data_clk moved 46.0 um to its loads, its input net 0.1 um longer
+
+The slews on the row output tree were read on both clock step databases
+with a placement estimate at SS that uses the platform's wire RC. That
+estimate is pessimistic, since it reads the port buffer inputs at 81.4 ps
+on R29, where the routed layout reads 46.7 and 51.2 ps. The figures are
+given in the following table.
+
+====================================== ============ ============
+Figure (placement estimate, SS)        R29          C13
+====================================== ============ ============
+worst input on ``clknet_2_2_0``        122.2 ps     29.6 ps
+worst input on ``clknet_0``            70.9 ps      79.5 ps
+clock step setup, worst slack          +19.6 ps     +19.9 ps
+clock step hold, worst slack           +10.6 ps     +11.2 ps
+====================================== ============ ============
+
+On R29 the worst input on ``clknet_0`` read 70.9 ps on this estimate and
+47.0 ps routed (``clkbuf_2_3_0_u_row_output.data_clk_twin/A``). C13's
+79.5 ps is expected to route at about 53 ps on that ratio, which is under
+the 60 ps limit but closer to it than before. The other steps of the clock
+step gave the same decisions as R29 (five delay buffers, two delay chain
+buffers out, five balance buffers). C13 was not routed, so the fix is
+judged on the next full run.
+
+8 Not Run
 =========
 
 - One uninterrupted ``make signoff`` from a fresh clone: the build of
@@ -597,5 +640,6 @@ libraries of its own.
   one 51.2 ps, under the limit (R27, without the rule, read 40.6 ps at the
   ``clk`` one, and R23 62.5 ps). No run of the same layout without the
   rule was made, so the rule's own share is not known.
-- The two own checks that failed (section 4.7) were not repaired; both
-  need new layouts.
+- The two own checks that failed (section 4.7) were not repaired on R28
+  and R29. The clock slew fix of section 7 needs a new top layout, and the
+  utilization a new bank outline.
