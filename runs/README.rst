@@ -77,6 +77,8 @@ E4   geoduck_arf  5_4_eco       +5.9     not read -8.7      not run   none  stop
 R28  arf_bank     6_final       +53.0    0        +6.8      0         0     50.5      hold_recovery.rst (S25)
 R29  geoduck_arf  6_final       +7.5     0        +1.0      0         0     64.7      hold_recovery.rst (S26)
 C13  geoduck_arf  4_1_cts       +19.9    0        +11.2     not run   none  not read  hold_recovery.rst
+R30  arf_bank     6_final       +53.0    0        +6.8      0         0     50.5      hold_recovery.rst (S27)
+R31  geoduck_arf  6_final       +15.6    0        +5.4      0         0     64.7      hold_recovery.rst (S28)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -115,6 +117,11 @@ the seventh pass's ECO round on a copy of R25's routed database, stopped
 in its first routing; its timing is the first check's. R26 and R27 are the
 bank and the top of ``make signoff`` at ``1f2defd`` from an empty build
 folder, with every step of the flow and of the sign-off run by ``make``.
+C8 to C13 are clock step trials of release 1.1, and E4 a replay of R27's
+first ECO round. R28 and R29 are the release 1.1 build, whose top was
+rebuilt in the same clone from its clock step and from its ECO stage. R30
+and R31 are the bank and the top of ``make signoff`` at ``b2afbe3`` from a
+fresh clone with an empty build folder, uninterrupted.
 
 2 Records
 =========
@@ -167,13 +174,13 @@ Record                           Subject
                                  clock branch, the ECO repair's estimate of
                                  new nets, shift mode in the own checks, the
                                  row output clock slew, runs C8 to C13, E4,
-                                 R28, R29, S25 and S26
+                                 R28 to R31 and S25 to S28
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
 placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
-and ``geoduck_arf.routed.png`` the routed bank of R28 and the routed top of
-R29 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
+and ``geoduck_arf.routed.png`` the routed bank of R28 (R30 is the same
+layout) and the routed top of R31 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
 their final databases). The sign-off runs' figures
 that the record check compares with are in ``signoff.csv``, written by
 ``signoff run --record``.

@@ -625,21 +625,179 @@ step gave the same decisions as R29 (five delay buffers, two delay chain
 buffers out, five balance buffers). C13 was not routed, so the fix is
 judged on the next full run.
 
-8 Not Run
+8 Full Run, R30, R31, S27 and S28
+=================================
+
+``make signoff`` ran at ``b2afbe3`` from a fresh clone with an empty build
+folder, from 00:53 to 04:14 (12,029 s), uninterrupted. The bank took 35
+minutes and S27 5 minutes. The top's placement ended at 01:42, its clock
+step took 19 minutes, global routing 6 and detailed routing 40, the ECO
+stage 28 and the finish 6. S28 took 28 minutes beside the top's release
+run, and the own checks the last 24. The only failed step was
+``check-utilization``:
+
+::
+
+    FAIL utilization_arf_bank: 50.48% (5424.0 of 10744.3 um2, 28352 fill cells left out), target 52% within 1 point
+    signoff: failed: check-utilization
+
+8.1 Bank, R30 and S27
+---------------------
+
+R30's final netlist and DEF are the same files as R28's (equal MD5 sums),
+since no input of the bank changed. S27 gave **SIGNOFF PASS** with 27
+checks passed and the figures of S25 (section 4.1).
+
+8.2 Top, R31 and S28
+--------------------
+
+The clock step gave C13's figures exactly. Global routing had no overflow
+(24.4% of the resources used) and added 406 hold buffers (R29: 446).
+Detailed routing reached 0 markers in its seventh iteration. The ECO
+stage needed one round:
+
+::
+
+    [INFO FLW-9401] eco: setup 22.3 ps, hold -3.5 ps, 48 slew and 0 load misses
+    [INFO RSZ-0038] Inserted 90 buffers in 95 nets.
+    [INFO RSZ-0032] Inserted 73 hold buffers.
+    [INFO FLW-9403] eco: 555 nets to route again
+    [INFO FLW-9401] eco: setup 15.3 ps, hold 9.4 ps, 0 slew and 0 load misses
+
+R29 had needed two rounds from a first check of -21.0 ps setup. S28 gave
+**SIGNOFF PASS** with 28 checks passed. Its figures against S26 are given
+in the following table.
+
+============================= ===================== =====================
+Figure                        R29 (S26)             R31 (S28)
+============================= ===================== =====================
+setup, func, SS / TT / FF     +7.5 / +183.2 /       +15.6 / +161.4 /
+                              +255.8 ps             +235.1 ps
+setup, shift, SS              +856.4 ps             +857.1 ps
+hold, func, SS / TT / FF      +13.4 / +10.6 /       +15.3 / +13.9 /
+                              +5.1 ps               +9.5 ps
+hold, shift, SS / TT / FF     +6.2 / +4.6 /         +8.1 / +8.8 /
+                              +1.0 ps               +5.4 ps
+port skew at SS / TT / FF     21.9 / 22.7 / 23.2 ps 18.2 / 14.3 / 12.3 ps
+bank input transition, SS     79.9 ps               95.7 ps
+IR drop, VDD / VSS            1.661 / 1.601%        1.661 / 1.601%
+DRC, LVS, router markers      0, pass, 0            0, pass, 0
+placed cells                  29,835                29,784
+standard-cell area            3,935.1 um2           3,931.9 um2
+============================= ===================== =====================
+
+The worst setup path is now ``wbrow_ready`` into
+``u_wb_sequencer.in_flight[7]``, and the worst hold the ``wbreq_count[2]``
+and ``wbreq_count[3]`` inputs into ``u_wb_sequencer.waiting_left``. The
+transition at the bank input pins rose to 95.7 ps at
+``u_bank3/op_addend[384]``, under the limit of 100 ps with less margin
+than before.
+
+8.3 Own checks
+--------------
+
+Every own check passed except the bank's utilization. The clock slew
+check passed in all twelve sessions:
+
+::
+
+    CLOCK SLEW PASS geoduck_arf func slow: 5970 pins, 0 over the limit, max 51.0 ps at clkport_pclk/A
+
+The moved ``clkbuf_2_2_0_u_row_output.data_clk`` (now a BUFx12) reads
+49.9 ps at its input at SS, and the twelve leaf buffer inputs that it
+drives are not among the 50 slowest pins of the report (under 41.5 ps). On
+R29 they read 78.7 to 89.8 ps. Flat timing passed every session. Its
+summary against R28 and R29 is given in the following table.
+
+====== ====== ====== ================ ============ ============
+Mode   Corner Check  Scope            R28 and R29  R30 and R31
+====== ====== ====== ================ ============ ============
+func   SS     setup  all              +0.2         +10.7
+func   SS     setup  into the banks   +0.2         +14.1
+func   SS     hold   all              +16.0        +19.1
+func   FF     hold   all              +4.9         +6.8
+func   FF     hold   into the banks   +33.6        +31.6
+shift  SS     setup  all              +856.4       +857.1
+shift  SS     hold   all              +8.8         +11.9
+shift  FF     hold   all              +0.8         +6.5
+====== ====== ====== ================ ============ ============
+
+The worst flat setup path is the top's own ``wbrow_ready`` to
+``u_wb_sequencer.in_flight[7]`` (+10.7 ps, S28 +15.6 ps), and the worst
+into a bank runs from ``u_skid0.valid0`` into
+``u_bank3/g_lane[0].u_lane.addend_b0[6]`` (+14.1 ps). The worst functional
+hold at FF is a scan link inside each bank (``addend_b0[23]`` to
+``result_b3[42]``, +6.8 ps, S27's figure), and the worst shift hold at FF
+the ``wbreq_count[3]`` input (+6.5 ps). BANK_INPUTS_TEXT
+
+The other own checks gave the figures of the following table.
+
+=================================== ===================== =====================
+Figure                              R28 and R29           R30 and R31
+=================================== ===================== =====================
+writeback latency                   8 cycles              8 cycles
+scan shift                          24 of 24 chains       24 of 24 chains
+reset simulation, RTL and netlists  pass                  pass
+standard-cell power, full load      53.645 mW             53.618 mW
+standard-cell power, idle           5.670 mW (10.57%)     5.669 mW (10.57%)
+SLVT share, bank / top / whole      26.89 / 9.14 /        26.89 / 9.15 /
+                                    21.18%                21.19%
+bank utilization                    50.48%                50.48%
+plain channel                       9.81 um               9.81 um
+=================================== ===================== =====================
+
+8.4 Hold buffers
+----------------
+
+``make report-hold-buffers`` counts 682 in each bank, as in R28, and
+2,431 at the top (R29: 2,482). The top's classes are given in the
+following table.
+
+==================================== ============ ============
+Class, top                           R29          R31
+==================================== ============ ============
+accumulate inputs                    2,264        2,242
+scan links                           126          95
+``scan_in*``, ``wbreq_*``, other     67           70
+inputs
+register to logic, macro output,     25           24
+other logic
+total                                2,482        2,431
+==================================== ============ ============
+
+The whole design holds 5,159 hold buffers (R28 and R29: 5,210; release
+1.0: 15,982). ``make report-scan-links`` finds 97 hold buffers on the
+top's 3,938 scan links and 50 on each bank's 2,646, with no buffer on a
+link inside one leaf net.
+
+8.5 Release runs and hand-off
+-----------------------------
+
+``signoff run --release`` on the bank (01:41 to 01:47) failed on its
+control mutants only, 13 of 20 by the top-level testbench against a bar
+of 14, as on R28. On the top (03:29 to 03:58, beside S28) it failed only
+``levels``, which reads the bank's release report:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail arf_bank: .../signoff_release/arf_bank/report.json says FAIL
+
+Every other check of the top's release run passed, the top's own mutants
+among them. ``make handoff`` built and checked all 30 views in 395 s
+(HANDOFF PASS).
+
+9 Not Run
 =========
 
-- One uninterrupted ``make signoff`` from a fresh clone: the build of
-  release 1.1 was restarted twice in the same clone (section 4.2 and 4.3).
-- ``signoff run --release`` on the top, stopped after 17 minutes. The
-  bank's release run failed on its control mutants only (13 of 20 by the
-  top-level testbench against a bar of 14), as in release 1.0.
-- E4's routed check. The ECO change was measured on R29 instead, where
-  the first round put 108 hold buffers and no setup loss.
+- E4's routed check. The ECO change was measured on R29 and R31 instead,
+  where the first round put 108 and 73 hold buffers and lost no setup.
 - The ``CLOCK_PORT`` rule's effect was read only as the result: the
-  ``clk`` port buffer's input reads 46.7 ps at SS on R29 and the ``pclk``
-  one 51.2 ps, under the limit (R27, without the rule, read 40.6 ps at the
+  ``clk`` port buffer's input reads 47.8 ps at SS on R31 and the ``pclk``
+  one 51.0 ps, under the limit (R27, without the rule, read 40.6 ps at the
   ``clk`` one, and R23 62.5 ps). No run of the same layout without the
   rule was made, so the rule's own share is not known.
-- The two own checks that failed (section 4.7) were not repaired on R28
-  and R29. The clock slew fix of section 7 needs a new top layout, and the
-  utilization a new bank outline.
+- The bank's utilization (section 4.7) was not repaired. It needs a new
+  bank outline, which this release keeps.
+- CI was not run at ``b2afbe3``. That commit changes only the top's clock
+  step, which CI does not reach.

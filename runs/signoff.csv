@@ -27,16 +27,16 @@ geoduck_arf,bench_steady_end_ns,3865
 geoduck_arf,bench_steady_start_ns,779
 geoduck_arf,bench_writeback_port_latency_cycles,11
 geoduck_arf,bench_writeback_rows_per_kcycle,500
-geoduck_arf,cell_area_um2,3935.1
+geoduck_arf,cell_area_um2,3931.92
 geoduck_arf,core_area_um2,77980.8
 geoduck_arf,die_area_um2,78698.3
 geoduck_arf,excepted_endpoints,256
 geoduck_arf,exceptions,10
-geoduck_arf,hold_slack_ns,0.001001
+geoduck_arf,hold_slack_ns,0.005433
 geoduck_arf,max_delays_ns,1
 geoduck_arf,period_ns,1
-geoduck_arf,power_mw,499.048
-geoduck_arf,setup_slack_ns,0.007515
+geoduck_arf,power_mw,499.031
+geoduck_arf,setup_slack_ns,0.015557
 geoduck_arf,synth_cells,22082
 geoduck_arf,timed_endpoints,21752
-geoduck_arf,wire_length_um,682676
+geoduck_arf,wire_length_um,682637

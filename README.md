@@ -12,66 +12,58 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R29, the release 1.1 build): the four banks as
+The routed top level (run R31, the release 1.1 build): the four banks as
 hardened blocks in the corners, the band across the middle with the
 accumulate ports on the west edge, the two staging buffers at its east end,
 and the APB, clock and scan pins in the north channel. The routed bank (run
-R28) is in `runs/arf_bank.routed.png`.
+R30, the same layout as R28) is in `runs/arf_bank.routed.png`.
 
 The targets against the measured results of the release 1.1 build are
-given in the following table, with release 1.0 beside them. The bank R28
-and its sign-off run S25 come from `make signoff` started at commit
-`9202545` from a fresh clone with an empty build folder. The top R29 was
-rebuilt in the same clone from its clock step at `81fc87f` and from its
-ECO stage at `7097311` (the first route and the second ECO round had
-stopped), and S26 and the own checks ran on that build as the steps of
-`make signoff` (record in `runs/hold_recovery.rst`). Release 1.0's
-figures come from `make signoff` at `1f2defd` (R26, R27, S23, S24).
+given in the following table, with release 1.0 beside them. They come
+from one uninterrupted `make signoff` at commit `b2afbe3`, started from a
+fresh clone with an empty build folder (runs R30, R31, S27 and S28, record
+in `runs/hold_recovery.rst`). Release 1.0's figures come from
+`make signoff` at `1f2defd` (R26, R27, S23, S24).
 
-| Target | Limit | Release 1.1 (R28, R29) | Release 1.0 (R26, R27) | Run |
+| Target | Limit | Release 1.1 (R30, R31) | Release 1.0 (R26, R27) | Run |
 |---|---|---|---|---|
-| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +53.0 ps, TNS 0; TT +157.8 ps, FF +215.9 ps | +20.5 ps | S25 |
-| Hold, bank, extracted | slack >= 0 | +6.8 ps at FF; +12.0 ps at SS | +7.3 ps at FF | S25 |
-| Setup at SS, top, extracted | slack >= 0 | +7.5 ps, TNS 0; TT +183.2 ps, FF +255.8 ps; shift +856.4 ps | +17.1 ps | S26 |
-| Hold, top, extracted | slack >= 0 | +1.0 ps at worst (shift, FF); functional +13.4 ps at SS, +5.1 ps at FF | +6.0 ps | S26 |
-| Port skew at port registers, SS | at most 50 ps | bank 31.8 ps, top 21.9 ps | 30.0, 24.4 ps | S25, S26 |
-| Flat timing across both levels | slack >= 0 | setup at SS +0.2 ps (into `u_bank3`); hold at SS +16.0 ps, at FF +4.9 ps; shift setup +856.4 ps, hold at SS +8.8 ps, at FF +0.8 ps | setup +12.6 ps, hold at FF +7.3 ps, shift hold at FF +7.3 ps (rerun with the Liberty copies) | `make flat-timing` |
-| Accumulates, chain adds, writeback rows per 1,000 cycles | 2,000, 1,000, 500 | 2,000, 1,000, 500 | the same | bench, S25 and S26 |
+| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +53.0 ps, TNS 0; TT +157.8 ps, FF +215.9 ps | +20.5 ps | S27 |
+| Hold, bank, extracted | slack >= 0 | +6.8 ps at FF; +12.0 ps at SS | +7.3 ps at FF | S27 |
+| Setup at SS, top, extracted | slack >= 0 | +15.6 ps, TNS 0; TT +161.4 ps, FF +235.1 ps; shift +857.1 ps | +17.1 ps | S28 |
+| Hold, top, extracted | slack >= 0 | +5.4 ps at worst (shift, FF); functional +15.3 ps at SS, +9.5 ps at FF | +6.0 ps | S28 |
+| Port skew at port registers, SS | at most 50 ps | bank 31.8 ps, top 18.2 ps | 30.0, 24.4 ps | S27, S28 |
+| Flat timing across both levels | slack >= 0 | setup at SS +10.7 ps (+14.1 ps into the banks); hold at SS +19.1 ps, at FF +6.8 ps; shift setup +857.1 ps, hold at SS +11.9 ps, at FF +6.5 ps | setup +12.6 ps, hold at FF +7.3 ps, shift hold at FF +7.3 ps (rerun with the Liberty copies) | `make flat-timing` |
+| Accumulates, chain adds, writeback rows per 1,000 cycles | 2,000, 1,000, 500 | 2,000, 1,000, 500 | the same | bench, S27 and S28 |
 | Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | 8 | `make check-latency` |
-| SLVT share of cells | at most 32% | bank 26.89%, top 9.14%, whole 21.18% | bank 23.38%, top 8.84%, whole 19.00% | `make check-vt-share` |
+| SLVT share of cells | at most 32% | bank 26.89%, top 9.15%, whole 21.19% | bank 23.38%, top 8.84%, whole 19.00% | `make check-vt-share` |
 | Bank utilization | 52% within one point | **50.48% (miss)** | 52.05% | `make check-utilization` |
 | Plain channel between banks | at most 12 um | 9.81 um | 9.81 um | `make check-utilization` |
-| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,825 um2 and 78,698 um2 | the same | S25, S26 |
-| Static IR drop, bank share 0.75%, top share 2.25% | per rail | bank 0.476% VDD, 0.485% VSS; top 1.661% VDD, 1.601% VSS | bank 0.453/0.485%, top 1.665/1.605% | S25, S26 |
-| Clock slew at every tree pin, SDC limit | 60 ps | **top 89.8 ps at SS (miss)**, 12 leaf buffer inputs of the row output tree; bank 52.5 ps | bank 48.1 ps, top 48.8 ps | `make check-clock-slew` |
-| Transition at bank input pins | at most 100 ps | 79.9 ps at SS | 80.7 ps | S26 |
-| Idle power over full load | at most 15% | 10.57% (5.670 of 53.645 mW, standard cells) | 10.23% (5.611 of 54.860 mW) | `make check-idle-power` |
-| DRC, LVS, router markers | no marker | 0 at both levels (sampled windows), LVS passed, router 0 | the same | S25, S26 |
+| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,825 um2 and 78,698 um2 | the same | S27, S28 |
+| Static IR drop, bank share 0.75%, top share 2.25% | per rail | bank 0.476% VDD, 0.485% VSS; top 1.661% VDD, 1.601% VSS | bank 0.453/0.485%, top 1.665/1.605% | S27, S28 |
+| Clock slew at every tree pin, SDC limit | 60 ps | bank 52.5 ps, top 51.0 ps at SS | bank 48.1 ps, top 48.8 ps | `make check-clock-slew` |
+| Transition at bank input pins | at most 100 ps | 95.7 ps at SS | 80.7 ps | S28 |
+| Idle power over full load | at most 15% | 10.57% (5.669 of 53.618 mW, standard cells) | 10.23% (5.611 of 54.860 mW) | `make check-idle-power` |
+| DRC, LVS, router markers | no marker | 0 at both levels (sampled windows), LVS passed, router 0 | the same | S27, S28 |
 | Scan shift through every chain | every chain | 24 of 24 chains | 24 of 24 | `make check-scan` |
 | No control output unknown after reset | every output known | passed on the RTL and the final netlists | passed | `make check-xprop`, `check-xprop-netlist` |
-| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | the same | S25, S26 |
-| Hold buffers, whole design | at most 8,000 | **5,210**: each bank 682 (572 on `op_*` and `rst_n`, 40 on scan links), top 2,482 (2,264 on the accumulate inputs, 126 on scan links) | 15,982: each bank 3,020, top 3,902 | `make report-hold-buffers` |
-| Standard-cell area, placed cells | reported | bank 2,304.6 um2, 15,728 cells; top 3,935.1 um2, 29,835 cells; whole 92,747 cells | bank 2,473.3 um2, 18,061; top 4,016.5 um2, 31,193; whole 103,437 | S25, S26 |
+| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | the same | S27, S28 |
+| Hold buffers, whole design | at most 8,000 | **5,159**: each bank 682 (572 on `op_*` and `rst_n`, 40 on scan links), top 2,431 (2,242 on the accumulate inputs, 95 on scan links) | 15,982: each bank 3,020, top 3,902 | `make report-hold-buffers` |
+| Standard-cell area, placed cells | reported | bank 2,304.6 um2, 15,728 cells; top 3,931.9 um2, 29,784 cells; whole 92,696 cells | bank 2,473.3 um2, 18,061; top 4,016.5 um2, 31,193; whole 103,437 | S27, S28 |
+| `make signoff` wall time | reported | 3 h 20 min (12,029 s) | 4 h 35 min | run log of R30 and R31 |
 
 Memory figures rest on typical-only views and are estimates.
 
 ## Status
 
-Release 1.1 is **not signed off**. Both levels give **SIGNOFF PASS**
-(S25, 27 checks passed; S26, 28 checks passed) and flat timing passes in
-both modes at SS and FF, but two own checks of `make signoff` fail, and
-both stand in `signoff/pending`:
+Release 1.1 is **not signed off**. Its `make signoff` at `b2afbe3` gives
+**SIGNOFF PASS** at both levels (S27, 27 checks passed; S28, 28 checks
+passed), flat timing passes in both modes at SS and FF, and every own
+check passes except one, which stands in `signoff/pending`:
 
-- The top's clock slew reaches 89.8 ps at SS at the inputs of twelve leaf
-  buffers of the row output tree, against the SDC's 60 ps. Their driver
-  (`clkbuf_2_2_0_u_row_output.data_clk`, BUFx24) stands 40 um east of
-  them, and neither of the clock step's two repairs for that tree (move a
-  buffer to its loads beyond 40 um, split load groups beyond 30 um) fired
-  on this layout. The fix is at the clock step and needs a new top run.
-- The bank's utilization fell to 50.48% with its cells (hold buffers out)
-  at the unchanged outline, against 52% within one point. The outline is
-  fixed for this release, so the figure stands until the bank's core is
-  resized.
+- The bank's utilization fell to 50.48% with its cells (682 hold buffers
+  against 3,020) at the unchanged outline, against 52% within one point.
+  Release 1.1 keeps the outlines, so the figure stands until the bank's
+  core is resized, which would also move the top's channels.
 
 Release 1.0 (below) remains the signed-off release.
 
@@ -86,16 +78,18 @@ of their own on M4 to M6, and the ECO repair estimates the nets that it
 makes or changes (the cause of R27's 23.3 ps setup loss). The project's own
 flat timing and clock slew checks now read clock gate Liberty copies, since
 on the kit's files they had left every gated register untimed in shift
-mode. The release is not declared, because two own checks fail (see
-Status). Its verdicts on the R28 and R29 build are given in the following
-table.
+mode. The top's clock step moves a tree buffer to its loads again after
+splitting load groups, which took the row output tree's slew from 89.8 ps
+(R29) to under 50 ps. The build of commit `b2afbe3` is the release 1.1
+build. It is not signed off (see Status), and its verdicts are given in
+the following table.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `arf_bank` | **SIGNOFF PASS** (S25) | SIGNOFF FAIL on the control mutants only, 13 of 20 by the top-level testbench against a bar of 14, as in release 1.0 |
-| `geoduck_arf` | **SIGNOFF PASS** (S26) | not run: started beside S26 and stopped for machine time |
+| `arf_bank` | **SIGNOFF PASS** (S27) | SIGNOFF FAIL on the control mutants only, 13 of 20 by the top-level testbench against a bar of 14, as in release 1.0 |
+| `geoduck_arf` | **SIGNOFF PASS** (S28) | SIGNOFF FAIL on `levels` only, which reads the bank's release report; every other check passed |
 
-`make handoff` on the same build: all 30 views built and checked in 366 s, HANDOFF PASS.
+`make handoff` on the same build: all 30 views built and checked in 395 s, HANDOFF PASS.
 
 ## Release 1.0
 
@@ -119,17 +113,13 @@ seven. The survivors and their reasons are in `runs/seventh_pass.rst`.
 
 Open:
 
-- Release 1.1's top clock slew (89.8 ps at SS on the row output tree) and
-  bank utilization (50.48%), listed in `signoff/pending`.
-- Release 1.1's build did not come from one uninterrupted `make signoff`:
-  the top was rebuilt twice in the same clone from the stage that changed,
-  and the top's release run was not completed.
-- Release 1.1's flat margins are thin: setup +0.2 ps into `u_bank3`, where
-  the bank's timing view reads about 15 ps more slack than flat timing, and
-  shift hold +0.8 ps at FF on `wbreq_count[0]`.
+- Release 1.1's bank utilization (50.48% against 52% within one point),
+  listed in `signoff/pending`.
+- Release 1.1's transition at the bank input pins reads 95.7 ps at SS
+  (`u_bank3/op_addend[384]`) against a limit of 100 ps, 15.8 ps more than
+  in R29.
 - The release bar on the bank's control mutants (13 of 20 by the
   top-level testbench, bar 14), unchanged since the testbench is locked.
-
 RTL freeze: the RTL was frozen at commit `0c66b8b`. Commit `2c04443`
 changed two top modules for a reason from the sign-off RTL comparison of
 S8 (a constant register bit in the clear walker, and the APB core's state
@@ -157,10 +147,11 @@ commit `7b320c2` with `NUM_CORES=4` in the environment and an empty
 The flow runs the bank with 8 threads and the top with 10, the counts that
 the recorded runs used, since a run repeats its layout exactly only at the
 same count; `NUM_CORES=N` on the command line sets both. A full
-`make signoff` took 4 h 35 min here at `1f2defd` (the bank with its
-sign-off run about 55 minutes, the top's clock step 19 minutes, its
-routing 57 minutes, its two ECO rounds 66 minutes, its sign-off run 40
-minutes, and the own checks 25 minutes).
+`make signoff` took 3 h 20 min here at `b2afbe3` (the bank with its
+sign-off run 41 minutes, the top's synthesis and placement 7 minutes, its
+clock step 19 minutes, its routing 47 minutes, its one ECO round 28
+minutes, its finish 6 minutes, its sign-off run 28 minutes, and the own
+checks 24 minutes), against 4 h 35 min at `1f2defd`.
 
 Other targets:
 
