@@ -728,7 +728,11 @@ into a bank runs from ``u_skid0.valid0`` into
 ``u_bank3/g_lane[0].u_lane.addend_b0[6]`` (+14.1 ps). The worst functional
 hold at FF is a scan link inside each bank (``addend_b0[23]`` to
 ``result_b3[42]``, +6.8 ps, S27's figure), and the worst shift hold at FF
-the ``wbreq_count[3]`` input (+6.5 ps). BANK_INPUTS_TEXT
+the ``wbreq_count[3]`` input (+6.5 ps). ``make report-bank-inputs`` finds
+the earliest register-launched arrival at a bank's operation inputs 31.9
+ps after the bank's mean at FF (``u_bank0/op_addend[321]``, both modes),
+and 62.8, 39.2 and 67.0 ps at ``u_bank1`` to ``u_bank3``, so the budget of
+30 ps holds on R31 with 1.9 ps to spare.
 
 The other own checks gave the figures of the following table.
 
