@@ -211,12 +211,12 @@ H12  With ``test_mode`` high the stock clock    high     The own checks read Lib
      and passed.
 
 H13  The ECO repair timed the nets it made      high     The repair sets the placement estimate     replay of R27's first round (E4);
-     with no wire, so two hold buffers on                before it reads the SPEF.                  the top's ECO rounds in R29
-     ``wbreq_count[0]`` cost 27 ps of setup in
+     with no wire, so two hold buffers on                and reads the SPEF over it, so that the    the top's ECO rounds in R29 and
+     ``wbreq_count[0]`` cost 27 ps of setup in           nets it makes get an estimate.             R31
      its view and 88 ps routed (R27).
 
-H14  The ``clk`` port net kept only the tree's  medium   The top's clock port nets get a rule of    own clock slew check on R29
-     one free track, and 3.64 fF of coupling             their own with two free tracks on each
+H14  The ``clk`` port net kept only the tree's  medium   The top's clock port nets get a rule of    own clock slew check on R29 and
+     one free track, and 3.64 fF of coupling             their own with two free tracks on each     R31
      from ``prdata[15]`` took the port buffer            side.
      to 62.5 ps (R23).
 ==== ========================================== ======== ========================================== ==================================
