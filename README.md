@@ -138,8 +138,8 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 11 minutes from a clean clone at
-commit `7b320c2` with `NUM_CORES=4` in the environment and an empty
+Test command (what `.ci/run` calls; 12 minutes from a clean clone at
+commit `26030f8` with `NUM_CORES=4` in the environment and an empty
 `HOME`):
 
     make ci
