@@ -187,3 +187,11 @@ idle power are given in the Geoduck-ARF Specification and the run records.
   control mutants against a bar of 14. The survivors are clock-gate enable
   terms and one reset term that the top masks, as listed in the run record
   of the seventh pass, section 7.
+* The release 1.1 build of commit ``b2afbe3`` (sign-off runs S27 and S28)
+  passes both levels' sign-off and flat timing in both modes, with 5,159
+  hold buffers against release 1.0's 15,982. It is not signed off, because
+  the bank's utilization is 50.48% against 52% at the unchanged outline.
+  Its bank views carry the 30 ps minimum input delay on ``op_*`` and
+  ``rst_n``, so the top's register-launched arrival at those pins must stay
+  at least 30 ps after the bank's mean clock arrival at FF (31.9 ps at
+  worst in R31).
