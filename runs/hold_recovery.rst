@@ -691,8 +691,8 @@ The worst setup path is now ``wbrow_ready`` into
 and ``wbreq_count[3]`` inputs into ``u_wb_sequencer.waiting_left``. The
 transition at the bank input pins rose to 95.7 ps at
 ``u_bank3/op_addend[384]``, under the limit of 100 ps with less margin
-than before. That pin's net is 74 um long, from a ``BUFx12f`` that
-placement's design repair put in (``wire19795``), where R29 had a
+than before. That pin's net is 74 um long, from a ``BUFx12f`` that the
+flow's design repair put in (``wire19795``), where R29 had a
 ``BUFx24`` 87 um away. The cause of the smaller size was not traced.
 
 8.3 Own checks
