@@ -62,6 +62,55 @@ proc ::eco_misses {} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Signal nets with a pin over its slew or load limit, read from the
+# violator reports of every corner
+proc ::eco_missed_nets {} {
+  set block  [ord::get_db_block]
+  set missed [dict create]
+  foreach {check expected} [list -max_slew [sta::max_slew_violation_count] \
+                                 -max_capacitance [sta::max_capacitance_violation_count]] {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set lines [lsearch -all -inline [split [sta::redirect_string_end] "\n"] {*VIOLATED*}]
+    if {[llength $lines] != $expected} {
+      utl::error FLW 9406 "eco: $check lists [llength $lines] violators where STA counts $expected"
+    }
+    foreach line $lines {
+      set name [string map {\\ {}} [lindex [split [string trim $line]] 0]]
+      set term [$block findITerm $name]
+      if {$term eq "NULL"} {
+        set term [$block findBTerm $name]
+      }
+      if {$term eq "NULL"} {
+        utl::error FLW 9407 "eco: violator $name is neither a pin nor a port"
+      }
+      set net [$term getNet]
+      if {$net ne "NULL"} {
+        dict set missed [$net getName] $net
+      }
+    }
+  }
+  return [dict values $missed]
+}
+
+# Marks every other signal net do-not-touch and returns the nets it marked
+proc ::eco_hold_passing_nets {} {
+  set missed [dict create]
+  foreach net [::eco_missed_nets] {
+    dict set missed [$net getName] 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $missed [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  utl::info FLW 9408 "eco: [dict size $missed] nets open to the design repair, [llength $held] held"
+  return $held
+}
+
 proc ::eco_repair {} {
   remove_fillers
   set before {}
@@ -86,7 +135,18 @@ proc ::eco_repair {} {
   global_route -start_incremental
   estimate_parasitics -placement
   ::eco_read_spef
+
+  # Only the nets that miss a limit on their extracted wires are open to the
+  # design repair. Its 20% margin is meant for estimated wires, and with it
+  # R31's first round rebuffered 95 nets for 48 misses. One of them was
+  # u_bank3/op_addend[384], whose routed 89.6 ps passed: the repair sized a
+  # BUFx12f for 56 ps on the placement estimate, and the new net routed at
+  # 95.7 ps against the bank input's 100 ps.
+  set held [::eco_hold_passing_nets]
   repair_design_helper
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   repair_timing_helper
   detailed_placement
 
