@@ -244,7 +244,9 @@ if {$level eq "arf_bank"} {
   set band_top    [expr {$core_top - $bank_height}]
   check_ports pins_accumulate {acc*} west {M4 M6} $band_bottom $band_top
   check_ports pins_writeback {wbreq_* wbrow_*} east {M4 M6} $band_bottom $band_top
-  check_ports pins_control {clk pclk rst_n presetn p* scan_* test_mode} north {M5 M7} 149.0 161.0
+  set bank_width [um [[[$block findInst u_bank0] getMaster] getWidth]]
+  check_ports pins_control {clk pclk rst_n presetn p* scan_* test_mode} north {M5 M7} \
+    [expr {$core_left + $bank_width}] [expr {$core_right - $bank_width}]
 }
 
 # ----------------------------------------------------------------------------
@@ -304,8 +306,8 @@ if {$level eq "arf_bank"} {
         lappend wrong "$name [$macro getOrient] at $x1,$y1, not $orient in the $end$side corner"
       }
     } elseif {[[$macro getMaster] getName] eq "fakeram7_64x256"} {
-      # Pins on the west edge, in the east band
-      if {[$macro getOrient] ni {R0 MX} || $x1 < 230.0} {
+      # Pins on the west edge, in the east 80 um of the band
+      if {[$macro getOrient] ni {R0 MX} || $x1 < $core_right - 80.0} {
         lappend wrong "$name [$macro getOrient] at $x1, not facing west in the east band"
       }
     }
@@ -409,14 +411,16 @@ proc clock_port {iterm} {
   return ""
 }
 
-# The next scan input or output port reached from net through buffers
+# The next scan input or scan output port reached from net through buffers.
+# Other output ports are functional loads. The top's last row output register
+# drives wbrow_data through an inverter, one stage nearer than scan_out.
 proc next_stage {net} {
   set frontier [list $net]
   for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
     set ahead {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
           return [list port [$bterm getName]]
         }
       }

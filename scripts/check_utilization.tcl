@@ -4,8 +4,8 @@
 
 # Utilization is the area of standard cells, taps included, and macros over
 # the core area. Fillers and decaps are the fill of the final layout, so they
-# are left out. The bank core is sized for exactly 52% at the final layout,
-# so the bank fails above 52%. The top's figure is reported only.
+# are left out. The bank core is sized for 52% at the final layout, and the
+# bank fails outside half a point of it. The top's figure is reported only.
 #
 # A plain channel is the gap between two facing partition outlines when it
 # holds no cell other than taps, fillers and decaps. Every plain channel
@@ -13,7 +13,7 @@
 # part of the top's own floorplan and is reported only.
 
 set bank_target_pct 52.0
-set bank_band_pct   1.0
+set bank_band_pct   0.5
 set channel_um     12.0
 set partition      arf_bank
 set failures       0
@@ -89,7 +89,7 @@ set bank [open_level arf_bank $::env(CHECK_BANK_ODB)]
 lassign [utilization $bank] percent used core fill
 puts [format "FIGURE utilization_arf_bank %.2f" $percent]
 verdict utilization_arf_bank [expr {abs($percent - $bank_target_pct) <= $bank_band_pct}] \
-  [format "%.2f%% (%.1f of %.1f um2, %d fill cells left out), target %.0f%% within %.0f point" \
+  [format "%.2f%% (%.1f of %.1f um2, %d fill cells left out), target %.0f%% within %.1f point" \
     $percent $used $core $fill $bank_target_pct $bank_band_pct]
 
 # ----------------------------------------------------------------------------

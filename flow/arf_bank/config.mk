@@ -49,11 +49,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 2,760 sites by 267 rows, which puts the final layout's cells, taps and
-# macros at 52% of the core. The die is one row taller than the core at the
-# south and north edges, so the outer rails keep their vias.
-export DIE_AREA            = 0 0    149.04 72.63
-export CORE_AREA           = 0 0.27 149.04 72.36
+# 2,680 sites by 267 rows, which puts the final layout's cells, taps and
+# macros at 52% of the core. The width is 80 sites under release 1.1's, a
+# multiple of 4 sites, so that the mirrored east banks move by a whole number
+# of M3 pitches. The die is one row taller than the core at the south and
+# north edges, so the outer rails keep their vias.
+export DIE_AREA            = 0 0    144.72 72.63
+export CORE_AREA           = 0 0.27 144.72 72.36
 
 export POST_FLOORPLAN_TCL  = flow/lib/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = flow/arf_bank/floorplan.tcl

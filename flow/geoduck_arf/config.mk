@@ -52,8 +52,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # the west and east edges, so that the core grid's M5 and M6 straps end
 # short of the port pins there (M6 spacing markers at the west pins, run
 # R5).
-export DIE_AREA            = 0    0    310.08 253.80
-export CORE_AREA           = 1.08 0.27 309.00 253.53
+export DIE_AREA            = 0    0    301.44 253.80
+export CORE_AREA           = 1.08 0.27 300.36 253.53
 
 export POST_FLOORPLAN_TCL  = flow/lib/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = flow/geoduck_arf/floorplan.tcl
