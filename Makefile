@@ -589,7 +589,7 @@ report-hold-buffers: $(call STAMP,arf_bank)/finish.done $(call STAMP,geoduck_arf
 # Scan links and bank inputs
 # ----------------------------------------------------------------------------
 
-.PHONY: report-scan-links report-bank-inputs
+.PHONY: report-scan-links report-bank-inputs report-bank-inputs-bad report-bank-inputs-cts
 
 OPENROAD_SESSION = openroad -no_init -no_splash -threads 2 -exit
 
@@ -622,14 +622,17 @@ report-scan-links: $(SCAN_LINKS_STATUS)
 	@cat $(SCAN_LINKS_REPORT)/summary.txt
 	$(call session_verdict,SCAN LINKS,$^)
 
-BANK_INPUTS_SESSIONS ?= flat.func.fast flat.func.slow flat.shift.fast flat.shift.slow bank.func.fast bank.shift.fast
-BANK_INPUTS_SDC_DIR  ?= constraints
-BANK_INPUTS_REPORT   ?= build/reports/bank_inputs
+BANK_INPUTS_SESSIONS   ?= flat.func.fast flat.func.slow flat.shift.fast flat.shift.slow bank.func.fast bank.shift.fast
+BANK_INPUTS_SDC_DIR    ?= constraints
+BANK_INPUTS_BUDGET_DIR ?= $(BANK_INPUTS_SDC_DIR)
+BANK_INPUTS_REPORT     ?= build/reports/bank_inputs
 
 # Level flat reads both netlists, top reads the bank by its timing view, and
 # bank times the bank alone against its own constraints. The bank alone runs
 # in openroad on its database, because standalone sta counts the memories in
-# the mean clock arrival and sign-off does not.
+# the mean clock arrival and sign-off does not. The flat sessions at FF fail
+# where an input arrives before the minimum input delay that the bank's own
+# constraints of the mode (BANK_INPUTS_BUDGET_DIR) set on it.
 bank_inputs_design = $(if $(filter bank,$(1)),arf_bank,geoduck_arf)
 bank_inputs_spef   = $(if $(filter flat,$(1)),arf_bank geoduck_arf,$(call bank_inputs_design,$(1)))
 bank_inputs_libs   = $(call cell_libs,$(2)) $(call orfs_value,$(call bank_inputs_design,$(1)),MACRO_LIBS) \
@@ -643,6 +646,7 @@ $(BANK_INPUTS_REPORT)/$(1).$(2).$(3)/status: $$(call extracted_spef,,$(call bank
 	@echo "== bank inputs, $(1), $(2), $(3)"
 	@BANK_INPUTS_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT_DIR=$$(@D) \
 	  FLAT_SDC=$(BANK_INPUTS_SDC_DIR)/$(call bank_inputs_design,$(1)).$(2).sdc \
+	  BANK_INPUTS_BUDGET_SDC=$(BANK_INPUTS_BUDGET_DIR)/arf_bank.$(2).sdc \
 	  FLAT_TOP_NETLIST=$$(FINAL_NETLIST_geoduck_arf) FLAT_BANK_NETLIST=$$(FINAL_NETLIST_arf_bank) \
 	  FLAT_TOP_SPEF=$$(FINAL_SPEF_geoduck_arf) FLAT_BANK_SPEF=$$(FINAL_SPEF_arf_bank) \
 	  FLAT_BANK_ODB=$$(FINAL_ODB_arf_bank) FLAT_LIB_FILES="$$(call bank_inputs_libs,$(1),$(3))" \
@@ -659,6 +663,45 @@ report-bank-inputs: $(BANK_INPUTS_STATUS)
 	  > $(BANK_INPUTS_REPORT)/summary.txt
 	@cat $(BANK_INPUTS_REPORT)/summary.txt
 	$(call session_verdict,BANK INPUTS,$^)
+
+# A hold budget of 60 ps, in a copy of the bank's functional constraints,
+# lies above the earliest arrival of the routed top
+BANK_INPUTS_BAD = build/reports/bank_inputs_bad
+
+report-bank-inputs-bad: $(call extracted_spef,,arf_bank geoduck_arf)
+	@rm -rf $(BANK_INPUTS_BAD) && mkdir -p $(BANK_INPUTS_BAD)/sdc
+	sed 's/^set operation_min .*/set operation_min 60/' constraints/arf_bank.func.sdc \
+	  > $(BANK_INPUTS_BAD)/sdc/arf_bank.func.sdc
+	grep -q '^set operation_min 60$$' $(BANK_INPUTS_BAD)/sdc/arf_bank.func.sdc
+	! $(MAKE) --no-print-directory report-bank-inputs BANK_INPUTS_SESSIONS=flat.func.fast \
+	  BANK_INPUTS_BUDGET_DIR=$(BANK_INPUTS_BAD)/sdc BANK_INPUTS_REPORT=$(BANK_INPUTS_BAD)/report \
+	  > $(BANK_INPUTS_BAD)/report.log 2>&1
+	grep -E '^BANK INPUTS FAIL flat func fast: .* hold budget 60\.0 ' $(BANK_INPUTS_BAD)/report.log
+	test "$$(cat $(BANK_INPUTS_BAD)/report/flat.func.fast/status)" = 1
+	@echo "report_bank_inputs failed on a hold budget of 60 ps, as expected"
+
+# The same arrivals on the top after its clock step, before routing. The
+# top's netlist and SPEF come from the clock step's database, with wire RC
+# estimated from placement as that step estimates it: the platform's layer
+# values, then the set_wire_rc lines of the step's own scripts.
+CTS_VIEWS = $(FLAT_DIR)/cts
+
+$(CTS_VIEWS)/geoduck_arf.spef: $(call RESULTS,geoduck_arf)/4_cts.odb scripts/estimate_spef.tcl \
+  $(LIBERTY_DIR)/fast/libraries.txt
+	@mkdir -p $(@D)
+	ESTIMATE_ODB=$< ESTIMATE_SDC=$(call RESULTS,geoduck_arf)/4_cts.sdc \
+	  ESTIMATE_LIB_FILES="$(call slew_libs,geoduck_arf,fast)" \
+	  ESTIMATE_RC=$(or $(call orfs_value,geoduck_arf,LAYER_PARASITICS_FILE),$(call orfs_value,geoduck_arf,PLATFORM_DIR)/setRC.tcl) \
+	  ESTIMATE_CLOCK_SCRIPTS="$(call orfs_value,geoduck_arf,PRE_CTS_TCL) $(call orfs_value,geoduck_arf,POST_CTS_TCL)" \
+	  ESTIMATE_NETLIST=$(@D)/geoduck_arf.v ESTIMATE_SPEF=$@.partial \
+	  $(OPENROAD_SESSION) scripts/estimate_spef.tcl > $(@D)/geoduck_arf.log 2>&1
+	mv $@.partial $@
+
+report-bank-inputs-cts: $(CTS_VIEWS)/geoduck_arf.spef
+	$(MAKE) --no-print-directory report-bank-inputs \
+	  BANK_INPUTS_SESSIONS="flat.func.fast flat.func.slow flat.shift.fast flat.shift.slow" \
+	  FINAL_NETLIST_geoduck_arf=$(CTS_VIEWS)/geoduck_arf.v FINAL_SPEF_geoduck_arf=$< \
+	  BANK_INPUTS_REPORT=build/reports/bank_inputs_cts
 
 # ----------------------------------------------------------------------------
 # Sign-off

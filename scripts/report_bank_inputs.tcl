@@ -56,6 +56,128 @@ foreach file [concat $libraries [dict values $netlists] [dict values $spefs] [li
   }
 }
 
+# ----------------------------------------------------------------------------
+# Hold budget
+# ----------------------------------------------------------------------------
+
+# The flat design at FF judges every input against the bank's own minimum
+# input delay of the mode
+set judged [expr {$level eq "flat" && $side eq "min"}]
+
+# The bank's constraints cannot be read into the flat design, so they run in
+# a child interpreter that keeps each set_input_delay and ignores the other
+# commands. There at_mean_arrival stands for the bank's mean clock arrival,
+# which is also where the arrivals of this report count from.
+proc read_input_delays {file} {
+  set parser [interp create]
+  $parser eval {
+    set delays {}
+    proc unknown {args} {}
+    proc get_ports {args} {
+      return [list ports [concat {*}[lsearch -all -inline -not -glob $args -*]]]
+    }
+    proc all_inputs {args} {
+      return {ports *}
+    }
+    proc at_mean_arrival {clock} {
+      return [list -clock $clock -reference_pin mean_arrival]
+    }
+    proc set_units {args} {
+      if {"-time" in $args} {
+        error "set_units -time is not read"
+      }
+    }
+    proc set_input_delay {args} {
+      lappend ::delays $args
+    }
+    rename source source_file
+    proc source {file args} {
+      if {[file extension $file] eq ".sdc"} {
+        uplevel #0 [list source_file $file]
+      }
+    }
+  }
+  set failed [catch {$parser eval [list source_file $file]} message]
+  set delays [expr {$failed ? {} : [$parser eval {set delays}]}]
+  interp delete $parser
+  if {$failed} {
+    stop "$file could not be read for its input delays: $message"
+  }
+
+  # Minimum delays on ports: patterns, value, reference and other options
+  set rules {}
+  foreach delay $delays {
+    set value ""
+    set objects ""
+    set side ""
+    set reference ""
+    set others {}
+    for {set index 0} {$index < [llength $delay]} {incr index} {
+      set word [lindex $delay $index]
+      if {$word in {-min -max}} {
+        set side $word
+      } elseif {$word eq "-reference_pin"} {
+        set reference [lindex $delay [incr index]]
+      } elseif {$word eq "-clock"} {
+        incr index
+      } elseif {[string match -* $word] && ![string is double -strict $word]} {
+        lappend others $word
+      } elseif {$value eq ""} {
+        set value $word
+      } else {
+        set objects $word
+      }
+    }
+    if {$side ne "-max" && [lindex $objects 0] eq "ports"} {
+      lappend rules [list [lindex $objects 1] $value $reference $others]
+    }
+  }
+  return $rules
+}
+
+# The last minimum input delay whose pattern matches the port. OpenSTA
+# matches only * and ? in port names, so brackets are literal.
+proc budget_of {port rules file} {
+  set found ""
+  foreach rule $rules {
+    lassign $rule patterns value reference others
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match [string map {\\ \\\\ [ \\[ ] \\]} $pattern] $port]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    if {[llength $others]} {
+      stop "$file sets the minimum input delay on $port with [join $others], which is not read here"
+    }
+    if {$reference ne "mean_arrival"} {
+      stop "the minimum input delay on $port in $file does not count from the bank's mean clock arrival"
+    }
+    if {![string is double -strict $value]} {
+      stop "the minimum input delay on $port in $file is $value, not a number"
+    }
+    set found $value
+  }
+  if {$found eq ""} {
+    stop "$file sets no minimum input delay on $port, so the port has no hold budget"
+  }
+  return $found
+}
+
+if {$judged} {
+  if {![info exists ::env(BANK_INPUTS_BUDGET_SDC)] || $::env(BANK_INPUTS_BUDGET_SDC) eq ""} {
+    stop "BANK_INPUTS_BUDGET_SDC names no bank constraints, so the hold budget is unknown"
+  }
+  set budget_sdc $::env(BANK_INPUTS_BUDGET_SDC)
+  if {![file readable $budget_sdc]} {
+    stop "missing bank constraints $budget_sdc"
+  }
+  set budget_rules [read_input_delays $budget_sdc]
+}
+
 # A SPEF must belong to its level and be newer than the netlist it annotates
 dict for {design spef} $spefs {
   set channel [open $spef]
@@ -281,6 +403,8 @@ foreach key [array names ::clock_arrival::chosen clk,*] {
 # the bank's own loads of the port net, in the top the view's pin, and in the
 # bank alone the port itself
 set inputs [dict create]
+set budgets [dict create]
+set port_budgets [dict create]
 foreach bank $banks {
   if {$level eq "bank"} {
     foreach port [get_ports {op_* rst_n}] {
@@ -291,7 +415,7 @@ foreach bank $banks {
   }
   foreach pin [get_pins -of_objects [get_cells $bank] -filter "direction == input"] {
     set name [get_full_name $pin]
-    if {![regexp "^[string map {[ \\[ ] \\]} $bank]/(op_.*|rst_n)$" $name]} {
+    if {![regexp "^[string map {[ \\[ ] \\]} $bank]/(op_.*|rst_n)$" $name -> port]} {
       continue
     }
     if {$level eq "top"} {
@@ -311,6 +435,12 @@ foreach bank $banks {
       stop "$name drives no cell inside $bank"
     }
     dict set inputs $bank $name $loads
+    if {$judged} {
+      if {![dict exists $port_budgets $port]} {
+        dict set port_budgets $port [budget_of $port $budget_rules $budget_sdc]
+      }
+      dict set budgets $name [dict get $port_budgets $port]
+    }
   }
   if {![dict exists $inputs $bank]} {
     stop "no op_* or rst_n pins found on $bank"
@@ -653,4 +783,42 @@ dict for {bank names} $missing {
   incr missed [llength $names]
 }
 puts "BANK INPUTS RESULT $level $mode $corner: [dict size $rows] banks, $missed inputs without an arrival, see $report_dir/summary.txt"
-exit 0
+if {!$judged} {
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Hold budget verdict
+# ----------------------------------------------------------------------------
+
+if {$missed} {
+  puts "BANK INPUTS ERROR $level $mode $corner: $missed inputs without an arrival on clk, so their hold budget is not judged"
+  exit 2
+}
+
+# The input with the least margin over its budget
+set least ""
+dict for {bank pins} $rows {
+  dict for {name row} $pins {
+    set from [expr {[lindex $row 0] - [dict get $mean $bank]}]
+    set hold_budget [dict get $budgets $name]
+    set margin [expr {$from - $hold_budget}]
+    if {$least eq "" || $margin < [lindex $least 0]} {
+      set least [list $margin $name $from $hold_budget]
+    }
+  }
+}
+if {$least eq ""} {
+  stop "no arrival to judge against the hold budget"
+}
+lassign $least margin name from hold_budget
+set verdict [expr {$margin < 0 ? "FAIL" : "PASS"}]
+set line [format "BANK INPUTS %s %s %s %s: earliest arrival %.1f from the bank's mean at %s,\
+  hold budget %.1f (minimum input delay of %s), margin %.1f" \
+  $verdict $level $mode $corner $from $name $hold_budget $budget_sdc $margin]
+
+set summary [open $report_dir/summary.txt a]
+puts $summary "\n$line"
+close $summary
+puts $line
+exit [expr {$verdict eq "FAIL" ? 1 : 0}]
