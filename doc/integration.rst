@@ -6,7 +6,7 @@ Geoduck-ARF Integration Notes
 =======
 
 Geoduck-ARF is the accumulator register file of one GPU execution unit. It is
-delivered as one hard block of 310.08 um by 253.80 um in ASAP7, which contains
+delivered as one hard block of 301.44 um by 253.80 um in ASAP7, which contains
 four placed copies of the hardened bank ``arf_bank``. The core logic runs on
 ``clk`` at 1.0 GHz and the APB bus side on ``pclk`` at 100 MHz. Its behaviour at
 the ports is defined in the Geoduck-ARF Interface Specification, and its design

@@ -551,29 +551,35 @@ leaves about 85 times in a bank chain of 661 registers.
 7.1 Outline
 -----------
 
-The die is a rectangle of 310.08 um by 253.80 um (1.22:1), 78,698 um2. A bank
+The die is a rectangle of 301.44 um by 253.80 um (1.19:1), 76,505 um2. A bank
 sits in each corner, and a band about 108 um high runs across the middle. The outline
 follows from the bank size, as given in the following table.
 
 ============ ==================================================== ==========
 Dimension    Sum (um)                                             Total (um)
 ============ ==================================================== ==========
-Width        1.08 + 149.04 (bank) + 9.81 + 149.04 (bank) + 1.11   310.08
+Width        1.08 + 144.72 (bank) + 9.81 + 144.72 (bank) + 1.11   301.44
 Height       72.63 (bank) + 108.54 (band) + 72.63                 253.80
 ============ ==================================================== ==========
 
-The core runs from x 1.08 to 309.00 and y 0.27 to 253.53. Its west and east
+The core runs from x 1.08 to 300.36 and y 0.27 to 253.53. Its west and east
 edges stand inside the die so that the core grid's straps end short of the
 port pins. The two bank columns are 9.81 um apart, and that plain channel is
 the only one, inside the limit of 12 um. The east banks stand up to 36 nm
-inside the core's east edge (at x 159.93), where their mirrored M3 pins fall
+inside the core's east edge (at x 155.61), where their mirrored M3 pins fall
 on the top's M3 tracks. The band must hold the two staging buffers, which
 stand one above the other (93.6 um) at its east end. The plan's bank was 79 um
 high for 24,000 cells. The first synthesis gave about 15,300 cells, so the
 bank's port strip was cut at trial placement to keep the bank near its
 utilization target, and the band took the height that this freed. At RTL
 freeze the bank lost nine more rows, so that the final layout fills 52% of
-its core, and the die shrank by their height twice.
+its core, and the die shrank by their height twice. Release 1.1 moved most
+hold buffers out of the bank, and release 1.2 took 80 sites (4.32 um) off
+the bank's width to fill 52% again, so the die is 8.64 um narrower. The cut
+is a multiple of 4 sites because the mirrored east banks move by twice the
+cut, and their M3 pins stay on the top's tracks only when that is a
+multiple of 0.432 um. Its share of the lane channels was taken from trial
+placements against a cut of 8 rows from the port strip (section 7.6).
 
 7.2 Regions
 -----------
@@ -584,23 +590,23 @@ um from the southwest corner.
 ================= ======================== ============================================
 Region            Place (x, y)             Contents
 ================= ======================== ============================================
-``u_bank0``       0-149, 181-254           port edge facing the band, R0
-``u_bank1``       161-310, 181-254         port edge facing the band, MY
-``u_bank2``       0-149, 0-73              port edge facing the band, MX
-``u_bank3``       161-310, 0-73            port edge facing the band, R180
+``u_bank0``       0-146, 181-254           port edge facing the band, R0
+``u_bank1``       156-301, 181-254         port edge facing the band, MY
+``u_bank2``       0-146, 0-73              port edge facing the band, MX
+``u_bank3``       156-301, 0-73            port edge facing the band, R180
 band west         0-80, 73-181             accumulate pins, skid buffers, arbiter
-band middle       80-230, 73-181           crossbar spine, per-bank selects under each
+band middle       80-221, 73-181           crossbar spine, per-bank selects under each
                                            bank's pins, return crossbar, converters
-band east         230-310, 73-181          staging buffers stacked with pins facing
+band east         221-301, 73-181          staging buffers stacked with pins facing
                                            west, row output registers, writeback pins
-north channel     149-161, 181-254         APB, clock, reset and scan pins, with the
+north channel     146-156, 181-254         APB, clock, reset and scan pins, with the
                                            APB block at its south end
 ================= ======================== ============================================
 
 7.3 Bank
 --------
 
-Each bank is 149.04 um by 72.63 um. Eight macro stacks stand along its outer edge.
+Each bank is 144.72 um by 72.63 um. Eight macro stacks stand along its outer edge.
 Each stack is a 128x64 regfile above its lane's 32x46 regfile, in mirrored
 pairs with pin edges facing a shared logic channel that holds the datapath of
 two lanes. The 22 um strip along the port edge holds the port registers, the
@@ -612,15 +618,17 @@ Dimension                Sum (um)                        Total (um)
 ======================== =============================== ==========
 Stack height             33.60 + 16.80                   50.40
 Bank height              50.40 + 21.69 (port strip)      72.09 of 72.63
-Pair width               8.36 + 20 (channel) + 8.36      36.72
-Bank width               4 pairs of 36.72                146.9 of 149.04
+Pair width               8.36 + 19.46 (channel) + 8.36   36.18
+Bank width               4 pairs of 36.18                144.72
 ======================== =============================== ==========
 
 The bank's ports sit on M3 along the inner 80 um of the port edge. After
-mirroring they face the die centre in all four places, at x 69 to 149 in the
-west banks and x 161 to 241 in the east banks. The east span ends 19 um
-short of the staging buffers, and the west span reaches 11 um into the band
-west, whose accumulate entry lies along the west edge. The bank's clock pin sits on M3 at the inner corner of the port
+mirroring they face the die centre in all four places, at x 66 to 145 in the
+west banks and x 156 to 236 in the east banks. The east span ends 15 um
+short of the staging buffers, and the west span reaches 14 um into the band
+west, whose accumulate entry lies along the west edge. The placed top of the
+narrower bank kept the skid buffers and the staging end clear of the spans,
+so the span stays at 80 um. The bank's clock pin sits on M3 at the inner corner of the port
 edge.
 
 7.4 Pins
@@ -669,16 +677,21 @@ the core as the bank outline.
 ============================================ ============
 Item                                         Area (um2)
 ============================================ ============
-Bank core, 149.04 x 72.09                    10,744
+Bank core, 144.72 x 72.09                    10,433
 Macros, 8 x (8.36 x 33.60 + 6.08 x 16.80)    3,064
-Cells, taps and macros at 52%                5,587
-Left for cells and taps                      2,523
+Cells, taps and macros at 52%                5,425
+Left for cells and taps                      2,361
 ============================================ ============
 
 The first synthesis gave about 15,300 cells. The first full pass ended at
 5,593 um2 of cells, taps and macros in a core of 11,106 um2 (50.4%), and the
-core was cut to 267 rows to bring that to 52%. The own utilization check
-holds the final bank to 52% within one point. Utilization at the top is what the outline
+core was cut to 267 rows to bring that to 52%. Release 1.1 took 2,338 hold
+buffers out of the bank, and its final layout used 5,424 um2 of a 10,744 um2
+core (50.48%). Release 1.2 sized the core to 52% of that area. Eight rows
+off the port strip (149.04 x 69.93 um) and 80 sites off the width
+(144.72 x 72.09 um) were both placed. The narrower core gave the better
+placed setup and the shorter global route, and it is the one built. The own
+utilization check holds the final bank to 52% within half a point. Utilization at the top is what the outline
 leaves, and it is reported, not set.
 
 8 Power Grid
@@ -752,9 +765,9 @@ Macro                    Each (mW)  Count        Total (mW)
 ``fakeram7_64x256``      3.0        2            6.0
 ======================== ========== ============ ==========
 
-One bank's regfiles draw 22.4 mW over a macro row of 149 um by 50.4 um, about
-3.0 W/mm2. With the standard cells at the workload's activity, a whole bank
-draws about 119 mW, or 10.6 W/mm2 over its outline, and the four banks draw
+One bank's regfiles draw 22.4 mW over a macro row of 145 um by 50.4 um, about
+3.1 W/mm2. With the standard cells at the workload's activity, a whole bank
+draws about 119 mW, or 11.3 W/mm2 over its outline, and the four banks draw
 95% of the top's 0.50 W. This density sets the M8 and M9 straps.
 
 9 Clocking
