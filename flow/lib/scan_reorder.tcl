@@ -17,31 +17,34 @@ proc ::scan_reorder::is_scan_register {inst} {
   return [regexp {^SDFH} [[$inst getMaster] getName]]
 }
 
-# Scan register whose SI pin is on the net, through buffers that repair
-# put on the net, or ""
+# Scan register whose SI pin is reached from the net through buffers that
+# repair put on it, or "". A repair buffer can also feed functional logic
+# through a second buffer, so every buffer branch is searched, breadth
+# first. Only the link's own branch reaches an SI, since each SI has one
+# driver.
 proc ::scan_reorder::next_register {net} {
   variable passed
-  set buffers {}
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set through ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_scan_register $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend passed {*}$buffers
-        return $inst
-      }
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend through $inst
+  set frontier [list [list $net {}]]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set ahead {}
+    foreach entry $frontier {
+      lassign $entry net buffers
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_scan_register $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend passed {*}$buffers
+          return $inst
+        }
+        set output [$inst findITerm Y]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend ahead [list [$output getNet] [concat $buffers [list $inst]]]
+        }
       }
     }
-    if {[llength $through] != 1} {
-      return ""
-    }
-    lappend buffers [lindex $through 0]
-    set net [[[lindex $through 0] findITerm Y] getNet]
+    set frontier $ahead
   }
   return ""
 }
@@ -227,20 +230,35 @@ proc ::scan_reorder::run {indices} {
     $gate_input disconnect
     $gate_input connect $tail
 
-    # Repair buffers that fed only a scan input now drive nothing
+    # Repair buffers that fed only a scan input now drive nothing. A buffer
+    # that drove such a buffer is left without loads once that one goes.
     variable passed
-    foreach buffer [lsort -unique $passed] {
-      set output [[$buffer findITerm Y] getNet]
-      set loads [llength [$output getBTerms]]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
+    set names {}
+    foreach buffer $passed {
+      lappend names [$buffer getName]
+    }
+    set names [lsort -unique $names]
+    set removed 1
+    while {$removed} {
+      set removed 0
+      foreach name $names {
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} {
+          continue
         }
-      }
-      if {$loads == 0} {
-        utl::info FLW 9135 "scan_reorder: [$buffer getName] removed, it drove only a scan input"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
+        set output [[$buffer findITerm Y] getNet]
+        set loads [llength [$output getBTerms]]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          utl::info FLW 9135 "scan_reorder: $name removed, it drove only a scan input"
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          set removed 1
+        }
       }
     }
     set passed {}
