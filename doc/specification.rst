@@ -513,9 +513,14 @@ value for all four, never per instance.
 
 Hold across the boundary is checked at the fast corner with 8 ps uncertainty,
 by the top on the bank's fast view and by flat timing. The bank's registers
-switch with the top's (section 9). Any operation path that a later layout
-makes shorter than the bank's hold values need is padded by the top's hold
-repair, and flat timing checks the result.
+switch with the top's (section 9). The top must not pad a bank's operation
+pin after the crossbar select, since that pad would lie on the pin's latest
+path as well, and setup into ``u_bank1`` has little to spare. A later layout
+whose earliest arrival falls below the budget therefore lowers the budget to
+that arrival, rounded down, and the bank is closed again with it before the
+top is routed. ``make report-bank-inputs-cts`` reads the arrivals after the
+top's clock step and ``make report-bank-inputs`` on the routed top, and both
+fail below the budget.
 
 6.3 Scan chains
 ---------------

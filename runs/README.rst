@@ -79,6 +79,14 @@ R29  geoduck_arf  6_final       +7.5     0        +1.0      0         0     64.7
 C13  geoduck_arf  4_1_cts       +19.9    0        +11.2     not run   none  not read  hold_recovery.rst
 R30  arf_bank     6_final       +53.0    0        +6.8      0         0     50.5      hold_recovery.rst (S27)
 R31  geoduck_arf  6_final       +15.6    0        +5.4      0         0     64.7      hold_recovery.rst (S28)
+P6   arf_bank     3_place       +112.8   0        -9.0      0         none  50.3      outline_recovery.rst
+P7   arf_bank     3_place       +155.2   0        -4.6      0         none  50.3      outline_recovery.rst
+P8   geoduck_arf  3_place       +51.4    0        +22.1     not run   none  63.7      outline_recovery.rst
+P9   geoduck_arf  3_place       +42.2    0        +22.7     not run   none  64.4      outline_recovery.rst
+E5   geoduck_arf  5_4_eco       +22.3    not read -3.5      not run   none  not read  outline_recovery.rst
+R32  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1      outline_recovery.rst (S29)
+R33  geoduck_arf  4_1_cts       stopped  not read not read  not run   none  not read  outline_recovery.rst
+R34  geoduck_arf  5_2_route     +13.6    0        +11.0     0         none  not read  outline_recovery.rst
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -121,7 +129,16 @@ C8 to C13 are clock step trials of release 1.1, and E4 a replay of R27's
 first ECO round. R28 and R29 are the release 1.1 build, whose top was
 rebuilt in the same clone from its clock step and from its ECO stage. R30
 and R31 are the bank and the top of ``make signoff`` at ``b2afbe3`` from a
-fresh clone with an empty build folder, uninterrupted.
+fresh clone with an empty build folder, uninterrupted. P6 and P7 are the
+two bank core options of release 1.2, placed from R30's netlist; their
+overflow is that of their trial global route, and their hold is before the
+clock tree. P8 and P9 are the tops on P6's and P7's placed views. E5
+repeats R31's first ECO round with the repair limited to the nets that miss;
+its timing is the round's check before repair. R32 and R33 are the bank and
+the top of ``make signoff`` at ``9494f72`` from a fresh clone; R33 stopped in
+its clock step. R34 continued R33 in the same clone with the corrected chain
+trace, 7 threads, and was stopped in detailed routing to leave the machine to
+the next run; its timing is that of its clock step.
 
 2 Records
 =========
@@ -175,6 +192,11 @@ Record                           Subject
                                  new nets, shift mode in the own checks, the
                                  row output clock slew, runs C8 to C13, E4,
                                  R28 to R31 and S25 to S28
+``outline_recovery.rst``         release 1.2: the two bank core options at
+                                 placement, the ECO repair of nets that pass,
+                                 the bank input budget at the clock step and
+                                 routed, the scan chain trace at the clock
+                                 step, runs P6 to P9, E5 and R32 to R36
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the

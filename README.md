@@ -171,7 +171,8 @@ Other targets:
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and standalone SDC of both levels in `build/handoff`, and a check that names any view missing, empty or unresolved |
 | `make report-hold-buffers` | the hold buffers of each level by the stage that inserted them, the endpoints that they delay and the driver at the root of their chain |
 | `make report-scan-links` | every scan link of both levels at FF by clock branch, with its skew and hold buffers |
-| `make report-bank-inputs` | the top's register-launched arrival at each bank's operation inputs against the bank's mean clock arrival, flat, at FF and SS |
+| `make report-bank-inputs` | the top's register-launched arrival at each bank's operation inputs against the bank's mean clock arrival, flat, at FF and SS; fails where an input arrives before the bank's hold budget at FF |
+| `make report-bank-inputs-cts` | the same on the top's clock step database, with placement-estimated parasitics |
 
 Each own check has a `-bad` target that feeds it a bad input from
 `tests/cases/` and passes only if the check fails for the expected reason.
