@@ -220,3 +220,43 @@ H14  The ``clk`` port net kept only the tree's  medium   The top's clock port ne
      from ``prdata[15]`` took the port buffer            side.
      to 62.5 ps (R23).
 ==== ========================================== ======== ========================================== ==================================
+
+5 Outline Recovery Revision
+===========================
+
+The revision for release 1.2 resizes the bank's core to 52% of release
+1.1's final cells, taps and macros, and the top's outline follows the banks
+(Geoduck-ARF Specification, sections 7.1 and 7.6). Its plan was reviewed in
+the same way before the work. The findings are listed in the following
+table.
+
+==== ========================================== ======== ========================================== ==================================
+#    Failing case                               Severity Fix                                        Covered by
+==== ========================================== ======== ========================================== ==================================
+O1   The 30 ps budget was to be checked after   high     Arrivals at every ``op_*`` and ``rst_n``   bank input report at R36's clock
+     the top's clock step only, and on the               pin of the four placements, at FF in both  step (32.3 ps) and routed (33.5 ps),
+     operation pins only. Routing moved the              modes, are read after the clock step and   both modes; flat hold at FF +6.2 ps
+     top's hold by 15 to 21 ps in R27, and               again on the routed, extracted top, and
+     ``rst_n`` comes from the free-running               the report fails below the budget.
+     reset pipeline.
+
+O2   The fallback padded a short pin at the     high     No pad after the select. A short arrival   budget held on R36 (33.5 ps), so no
+     top, which puts the pad after the                   lowers the budget to it, the bank is       pad and no second bank closure; top
+     crossbar select on the pin's latest path            closed again before the top is routed,     setup at SS +10.0 ps (S31), flat
+     (19 to 25 ps a buffer at SS, setup into             and the core is sized from that            setup into the banks +8.3 ps
+     ``u_bank1`` +17.0 ps). Buffers given                closure's cells.
+     back to the bank instead add up to about
+     129 um2 and move it past 52% within 0.5
+     point.
+
+O3   An 81-site width cut moves the mirrored    medium   The width cut is 80 sites, a multiple of   S31: DRC and LVS passed; detailed
+     east banks by 8.748 um, 182.25 M5                   4, so the east banks move by 8.64 um.      routing 0 violations (R36)
+     pitches, so their pins land 12 nm off the
+     top's tracks and each blocks two.
+
+O4   The plan gave the pin span as 68 um, and   medium   One span, 80 um as built. The width        top placement trial P9: the east
+     the bank uses 80 um. With a width cut the           option's placed top shows whether the      span ends 15.4 um short of the
+     two spans and the channel need 169.8 um             band ends keep their room, and the span    staging buffers, the skid buffers
+     across a band middle 8.64 um shorter.               is narrowed toward 66 um only if not.      start at x 54.6 um; placed setup
+                                                                                                    +42.2 ps; span kept
+==== ========================================== ======== ========================================== ==================================

@@ -12,6 +12,28 @@ four placed copies of the hardened bank ``arf_bank``. The core logic runs on
 the ports is defined in the Geoduck-ARF Interface Specification, and its design
 in the Geoduck-ARF Specification.
 
+The bank is 144.72 um by 72.63 um, with a core of 144.72 um by 72.09 um
+from (0, 0.27), 2,680 sites by 267 rows. Its ports lie on M3 along the east
+80 um of its south edge, and its clock pin at the south-east corner. The
+four copies are placed as given in the following table, each with its port
+edge toward the band across the middle of the die. Origins are the lower
+left corners of the placed outlines, in um from the die's south-west
+corner.
+
+=========== ================ =========== ==============================
+Instance    Origin           Orientation Port span along the band (x)
+=========== ================ =========== ==============================
+``u_bank0`` (1.08, 180.90)   R0          65.8 to 144.8
+``u_bank1`` (155.61, 180.90) MY          156.6 to 235.5
+``u_bank2`` (1.08, 0.27)     MX          65.8 to 144.8
+``u_bank3`` (155.61, 0.27)   R180        156.6 to 235.5
+=========== ================ =========== ==============================
+
+The bank's width is 80 sites (4.32 um) under that of release 1.1. The east
+banks move by twice that, 240 M3 pitches, so their mirrored pins stay on the
+top's M3 tracks, and the row count is unchanged and odd, so the mirrored
+rails still line up.
+
 2 Connections
 =============
 
@@ -180,7 +202,7 @@ idle power are given in the Geoduck-ARF Specification and the run records.
   ``FP_SCALE`` is limited to -64 to 63.
 * The latency at the ports from a writeback request to its first row is given
   for information only and is not part of the interface.
-* Both levels are signed off by one full run from an empty build folder at
+* Release 1.0: both levels are signed off by one full run from an empty build folder at
   commit ``1f2defd`` (sign-off runs S23 and S24, flat timing in both
   modes). At a release only the design's own bench counts toward the
   bank's mutants, and the top-level testbench catches 13 of the bank's 20
@@ -195,3 +217,10 @@ idle power are given in the Geoduck-ARF Specification and the run records.
   ``rst_n``, so the top's register-launched arrival at those pins must stay
   at least 30 ps after the bank's mean clock arrival at FF (31.9 ps at
   worst in R31).
+* The release 1.2 build of commit ``b40b702`` (sign-off runs S30 and S31)
+  is signed off at both levels, with flat timing passing in both modes and
+  every own check passing, the bank's utilization at 52.14%. The top's
+  register-launched arrival at the banks' ``op_*`` and ``rst_n`` reads at
+  least 32.3 ps after the bank's mean clock arrival at FF at the clock step
+  and 33.5 ps routed (``u_bank0/op_addend[220]``), so the 30 ps budget
+  holds.

@@ -87,6 +87,8 @@ E5   geoduck_arf  5_4_eco       +22.3    not read -3.5      not run   none  not 
 R32  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1      outline_recovery.rst (S29)
 R33  geoduck_arf  4_1_cts       stopped  not read not read  not run   none  not read  outline_recovery.rst
 R34  geoduck_arf  5_2_route     +13.6    0        +11.0     0         none  not read  outline_recovery.rst
+R35  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1      outline_recovery.rst (S30)
+R36  geoduck_arf  6_final       +10.0    0        +3.8      0         0     64.9      outline_recovery.rst (S31)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -138,7 +140,9 @@ its timing is the round's check before repair. R32 and R33 are the bank and
 the top of ``make signoff`` at ``9494f72`` from a fresh clone; R33 stopped in
 its clock step. R34 continued R33 in the same clone with the corrected chain
 trace, 7 threads, and was stopped in detailed routing to leave the machine to
-the next run; its timing is that of its clock step.
+the next run; its timing is that of its clock step. R35 and R36 are the
+bank and the top of ``make signoff`` at ``b40b702`` from a fresh clone with
+an empty build folder, uninterrupted: the release 1.2 build.
 
 2 Records
 =========
@@ -201,8 +205,7 @@ Record                           Subject
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
 placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
-and ``geoduck_arf.routed.png`` the routed bank of R28 (R30 is the same
-layout) and the routed top of R31 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
+and ``geoduck_arf.routed.png`` the routed bank of R35 and the routed top of R36 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
 their final databases). The sign-off runs' figures
 that the record check compares with are in ``signoff.csv``, written by
 ``signoff run --record``.

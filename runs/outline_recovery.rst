@@ -170,3 +170,119 @@ until none is left, since a chain of two such buffers left the first one
 driving nothing. On R33's placement the trace gives 1,289, 1,290, 1,290 and
 69 registers. On the bank's placement and on R31's it gives the same chains
 and passed buffers as before.
+
+5 Full Run, R35, R36, S30 and S31
+=================================
+
+``make signoff`` ran at commit ``b40b702`` from a fresh clone with an empty
+build folder, uninterrupted, with 8 threads for the bank and 10 for the
+top. Every step passed (``signoff: every step passed``) in 13,205 s
+(3 h 40 min). The bank, R35, has the same netlist as R32, and its sign-off
+run S30 gave the same figures as S29.
+
+5.1 Top, R36
+------------
+
+The top's clock step read +13.6 ps of setup and +11.0 ps of hold on
+placement parasitics, with the four chains at 1,289, 1,290, 1,290 and 69
+registers. Global routing had no overflow and inserted 363 hold buffers.
+Detailed routing ended with 0 violations (16,098 after the first
+iteration, R31 16,159). The first ECO check and its repair::
+
+    [INFO FLW-9401] eco: setup 10.5 ps, hold -0.5 ps, 38 slew and 0 load misses
+    [INFO FLW-9408] eco: 1 nets open to the design repair, 33051 held
+    [INFO FLW-9403] eco: 372 nets to route again
+    [INFO FLW-9401] eco: setup 10.0 ps, hold 9.0 ps, 0 slew and 0 load misses
+
+S31 gave **SIGNOFF PASS** with 28 checks passed. Its figures against R31
+are given in the following table.
+
+================================ ======================== ========================
+Figure                           R31 (S28)                R36 (S31)
+================================ ======================== ========================
+setup, func, SS / TT / FF        +15.6 / +161.4 / +235.1  +10.0 / +160.2 / +232.7
+setup, shift, SS                 +857.1 ps                +836.5 ps
+hold, func, SS / TT / FF         +15.3 / +13.9 / +9.5     +14.6 / +13.1 / +8.9
+hold, shift, SS / TT / FF        +8.1 / +8.8 / +5.4       +7.5 / +7.9 / +3.8
+port skew, clk, SS               18.2 ps                  22.0 ps
+bank input transition, SS        95.7 ps                  90.2 ps
+static IR, VDD / VSS             1.661 / 1.601%           1.297 / 1.587%
+standard-cell area               3,931.9 um2              3,948.1 um2
+die area                         78,698 um2               76,505 um2
+================================ ======================== ========================
+
+The worst setup at SS runs from ``u_skid1.valid0`` to
+``u_bank3/op_addend[124]``. The worst bank input transition is 90.2 ps at
+``u_bank2/op_addend[213]``, 9.8 ps inside the limit, against 4.3 ps on R31
+and 19.3 ps on release 1.0 (80.7 ps). It was not traced further.
+
+5.2 Bank, R35
+-------------
+
+S30 gave **SIGNOFF PASS** with 27 checks passed: setup at SS +21.5 ps (R30
++53.0 ps), TT +140.2 ps, FF +203.6 ps, hold at FF +10.9 ps and at SS
++10.4 ps, port skew 23.4 ps, static IR 0.496% VDD and 0.485% VSS. Its worst
+setup path runs from ``op_kind[0]`` to a lane's port clock gate enable. The
+final layout uses 5,439.6 um2 of its 10,432.9 um2 core, 52.14%.
+
+5.3 Bank input budget
+---------------------
+
+``make report-bank-inputs-cts`` on R36's clock step and ``make
+report-bank-inputs`` on the routed, extracted top (both run from commit
+``6fbd862`` on the build of this run) passed in both modes::
+
+    BANK INPUTS PASS flat func fast: earliest arrival 32.3 from the bank's mean at u_bank0/op_addend[220], hold budget 30.0 (minimum input delay of constraints/arf_bank.func.sdc), margin 2.3
+    BANK INPUTS PASS flat func fast: earliest arrival 33.5 from the bank's mean at u_bank0/op_addend[220], hold budget 30.0 (minimum input delay of constraints/arf_bank.func.sdc), margin 3.5
+
+The earliest arrivals per bank, the same in both modes, are given in the
+following table. The earliest ``rst_n`` arrives 88.4 ps after the bank's
+mean at the clock step. The budget of 30 ps holds, so the bank was not
+closed again.
+
+========== ===================== =====================
+Bank       Clock step (ps)       Routed (ps)
+========== ===================== =====================
+u_bank0    32.3                  33.5
+u_bank1    72.9                  66.6
+u_bank2    41.3                  41.5
+u_bank3    69.1                  69.7
+========== ===================== =====================
+
+5.4 Own checks and hold buffers
+-------------------------------
+
+Flat timing passed in both modes: functional setup at SS +8.3 ps (+8.3 ps
+into ``u_bank3``), hold at SS +20.0 ps and at FF +6.2 ps, shift setup
++836.5 ps, shift hold at SS +12.9 ps and at FF +5.1 ps, hold into the banks
+at FF +33.8 ps. Clock slew is 57.3 ps in the bank and 53.1 ps at the top at
+SS, against 60 ps. Idle power is 5.754 of 53.625 mW, 10.73%. The SLVT share
+is 26.60% in the bank, 9.05% at the top and 21.00% over the whole design.
+The latency is 8 cycles, all 24 chains shift, and the four-state reset
+simulation passes on the RTL and the netlists. The bank's utilization is
+52.14% and the plain channel 9.81 um.
+
+``make report-hold-buffers`` counts 868 in each bank (708 on ``op_*`` and
+``rst_n``, 39 on scan links, 111 register to logic, 9 on ``scan_in``, 1
+other) and 2,594 at the top (2,308 on the accumulate inputs, 100 on scan
+links, 93 register to logic, 43 on other inputs, 50 other), 6,066 in all
+(release 1.1: 5,159, with 682 in each bank). The bank's count rose with the
+narrower lane channels, and its utilization includes them.
+
+5.5 Release runs and hand-off
+-----------------------------
+
+``signoff run --release`` gave SIGNOFF FAIL on the bank's control mutants
+only (13 of 20 by the top-level testbench, bar 14), and at the top on
+``levels`` only, which reads the bank's release report; the top's 28 other
+checks passed. ``make handoff`` gave HANDOFF PASS with 30 views in 483 s.
+
+6 Not Run
+=========
+
+* No congestion picture of the options was drawn (section 1).
+* R34 was stopped in detailed routing, and its ECO rounds were not run.
+* The rise of the bank's setup at SS from +53.0 ps to +21.5 ps, on a path
+  from ``op_kind[0]`` to a port clock gate, was not traced.
+* The layout without the top's clock port rule, and E4's routed check, are
+  still not run.

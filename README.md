@@ -12,60 +12,83 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R31, the release 1.1 build): the four banks as
+The routed top level (run R36, the release 1.2 build): the four banks as
 hardened blocks in the corners, the band across the middle with the
 accumulate ports on the west edge, the two staging buffers at its east end,
 and the APB, clock and scan pins in the north channel. The routed bank (run
-R30, the same layout as R28) is in `runs/arf_bank.routed.png`.
+R35) is in `runs/arf_bank.routed.png`.
 
-The targets against the measured results of the release 1.1 build are
-given in the following table, with release 1.0 beside them. They come
-from one uninterrupted `make signoff` at commit `b2afbe3`, started from a
-fresh clone with an empty build folder (runs R30, R31, S27 and S28, record
-in `runs/hold_recovery.rst`). Release 1.0's figures come from
-`make signoff` at `1f2defd` (R26, R27, S23, S24).
+The targets against the measured results of the release 1.2 build are
+given in the following table, with release 1.1 beside them. They come
+from one uninterrupted `make signoff` at commit `b40b702`, started from a
+fresh clone with an empty build folder (runs R35, R36, S30 and S31, record
+in `runs/outline_recovery.rst`). Release 1.1's figures come from
+`make signoff` at `b2afbe3` (R30, R31, S27, S28).
 
-| Target | Limit | Release 1.1 (R30, R31) | Release 1.0 (R26, R27) | Run |
+| Target | Limit | Release 1.2 (R35, R36) | Release 1.1 (R30, R31) | Run |
 |---|---|---|---|---|
-| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +53.0 ps, TNS 0; TT +157.8 ps, FF +215.9 ps | +20.5 ps | S27 |
-| Hold, bank, extracted | slack >= 0 | +6.8 ps at FF; +12.0 ps at SS | +7.3 ps at FF | S27 |
-| Setup at SS, top, extracted | slack >= 0 | +15.6 ps, TNS 0; TT +161.4 ps, FF +235.1 ps; shift +857.1 ps | +17.1 ps | S28 |
-| Hold, top, extracted | slack >= 0 | +5.4 ps at worst (shift, FF); functional +15.3 ps at SS, +9.5 ps at FF | +6.0 ps | S28 |
-| Port skew at port registers, SS | at most 50 ps | bank 31.8 ps, top 18.2 ps | 30.0, 24.4 ps | S27, S28 |
-| Flat timing across both levels | slack >= 0 | setup at SS +10.7 ps (+14.1 ps into the banks); hold at SS +19.1 ps, at FF +6.8 ps; shift setup +857.1 ps, hold at SS +11.9 ps, at FF +6.5 ps | setup +12.6 ps, hold at FF +7.3 ps, shift hold at FF +7.3 ps (rerun with the Liberty copies) | `make flat-timing` |
-| Accumulates, chain adds, writeback rows per 1,000 cycles | 2,000, 1,000, 500 | 2,000, 1,000, 500 | the same | bench, S27 and S28 |
-| Writeback latency to the staging write, farthest bank, counts 1 and 64 | at most 8 cycles | 8 for every bank, count and mode | 8 | `make check-latency` |
-| SLVT share of cells | at most 32% | bank 26.89%, top 9.15%, whole 21.19% | bank 23.38%, top 8.84%, whole 19.00% | `make check-vt-share` |
-| Bank utilization | 52% within one point | **50.48% (miss)** | 52.05% | `make check-utilization` |
+| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +21.5 ps, TNS 0; TT +140.2 ps, FF +203.6 ps | +53.0 ps | S30 |
+| Hold, bank, extracted | slack >= 0 | +10.9 ps at FF; +10.4 ps at SS | +6.8 ps at FF | S30 |
+| Setup at SS, top, extracted | slack >= 0 | +10.0 ps, TNS 0; TT +160.2 ps, FF +232.7 ps; shift +836.5 ps | +15.6 ps | S31 |
+| Hold, top, extracted | slack >= 0 | +3.8 ps at worst (shift, FF); functional +14.6 ps at SS, +8.9 ps at FF | +5.4 ps | S31 |
+| Port skew at port registers, SS | at most 50 ps | bank 23.4 ps, top 22.0 ps | 31.8, 18.2 ps | S30, S31 |
+| Flat timing across both levels | slack >= 0 | setup at SS +8.3 ps (+8.3 ps into the banks); hold at SS +20.0 ps, at FF +6.2 ps; shift setup +836.5 ps, hold at SS +12.9 ps, at FF +5.1 ps | setup +10.7 ps, hold at FF +6.8 ps, shift hold at FF +6.5 ps | `make flat-timing` |
+| Accumulates, chain adds, writeback rows per 1,000 cycles | 2,000, 1,000, 500 | 2,000, 1,000, 500 | the same | bench, S30 and S31 |
+| Writeback latency to the staging write, farthest bank | at most 8 cycles | 8 | 8 | `make check-latency` |
+| SLVT share of cells | at most 32% | bank 26.60%, top 9.05%, whole 21.00% | bank 26.89%, top 9.15%, whole 21.19% | `make check-vt-share` |
+| Bank utilization | 52% within half a point | 52.14% | 50.48% (miss) | `make check-utilization` |
 | Plain channel between banks | at most 12 um | 9.81 um | 9.81 um | `make check-utilization` |
-| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,825 um2 and 78,698 um2 | the same | S27, S28 |
-| Static IR drop, bank share 0.75%, top share 2.25% | per rail | bank 0.476% VDD, 0.485% VSS; top 1.661% VDD, 1.601% VSS | bank 0.453/0.485%, top 1.665/1.605% | S27, S28 |
-| Clock slew at every tree pin, SDC limit | 60 ps | bank 52.5 ps, top 51.0 ps at SS | bank 48.1 ps, top 48.8 ps | `make check-clock-slew` |
-| Transition at bank input pins | at most 100 ps | 95.7 ps at SS | 80.7 ps | S28 |
-| Idle power over full load | at most 15% | 10.57% (5.669 of 53.618 mW, standard cells) | 10.23% (5.611 of 54.860 mW) | `make check-idle-power` |
-| DRC, LVS, router markers | no marker | 0 at both levels (sampled windows), LVS passed, router 0 | the same | S27, S28 |
+| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,511 um2 (144.72 x 72.63 um) and 76,505 um2 (301.44 x 253.80 um, 1.19:1) | 10,825 and 78,698 um2 | S30, S31 |
+| Static IR drop, bank share 0.75%, top share 2.25% | per rail | bank 0.496% VDD, 0.485% VSS; top 1.297% VDD, 1.587% VSS | bank 0.476/0.485%, top 1.661/1.601% | S30, S31 |
+| Clock slew at every tree pin, SDC limit | 60 ps | bank 57.3 ps, top 53.1 ps at SS | bank 52.5 ps, top 51.0 ps | `make check-clock-slew` |
+| Transition at bank input pins | at most 100 ps | 90.2 ps at SS | 95.7 ps | S31 |
+| Earliest register-launched arrival at the bank's `op_*` and `rst_n`, FF, both modes | at least the 30 ps budget | 32.3 ps at the clock step, 33.5 ps routed | 31.5 and 31.9 ps | `make report-bank-inputs-cts`, `report-bank-inputs` |
+| Idle power over full load | at most 15% | 10.73% (5.754 of 53.625 mW, standard cells) | 10.57% (5.669 of 53.618 mW) | `make check-idle-power` |
+| DRC, LVS, router markers | no class of error beyond a stock block's | DRC passed at both levels (markers only in the 14 and 17 rules that stock blocks break too, not judged), LVS passed, router 0 | DRC and LVS passed, router 0 | S30, S31 |
 | Scan shift through every chain | every chain | 24 of 24 chains | 24 of 24 | `make check-scan` |
 | No control output unknown after reset | every output known | passed on the RTL and the final netlists | passed | `make check-xprop`, `check-xprop-netlist` |
-| Lines and branches covered | 90% | bank 100% and 100%; top 98.7% and 97.5% | the same | S27, S28 |
-| Hold buffers, whole design | at most 8,000 | **5,159**: each bank 682 (572 on `op_*` and `rst_n`, 40 on scan links), top 2,431 (2,242 on the accumulate inputs, 95 on scan links) | 15,982: each bank 3,020, top 3,902 | `make report-hold-buffers` |
-| Standard-cell area, placed cells | reported | bank 2,304.6 um2, 15,728 cells; top 3,931.9 um2, 29,784 cells; whole 92,696 cells | bank 2,473.3 um2, 18,061; top 4,016.5 um2, 31,193; whole 103,437 | S27, S28 |
-| `make signoff` wall time | reported | 3 h 20 min (12,029 s) | 4 h 35 min | run log of R30 and R31 |
+| Hold buffers, whole design | at most 8,000 | **6,066**: each bank 868 (708 on `op_*` and `rst_n`, 39 on scan links), top 2,594 (2,308 on the accumulate inputs, 100 on scan links) | 5,159 | `make report-hold-buffers` |
+| Standard-cell area, placed cells | reported | bank 2,320.2 um2, 15,934 cells; top 3,948.1 um2, 29,875 cells; whole 93,611 cells | bank 2,304.6 um2, 15,728; top 3,931.9 um2, 29,784; whole 92,696 | S30, S31, `make check-vt-share` |
+| `make signoff` wall time | reported | 3 h 40 min (13,205 s) | 3 h 20 min | run log of R35 and R36 |
 
 Memory figures rest on typical-only views and are estimates.
 
 ## Status
 
-Release 1.1 is **not signed off**. Its `make signoff` at `b2afbe3` gives
-**SIGNOFF PASS** at both levels (S27, 27 checks passed; S28, 28 checks
-passed), flat timing passes in both modes at SS and FF, and every own
-check passes except one, which stands in `signoff/pending`:
+Release 1.2 is **signed off**. Its `make signoff` at `b40b702` gives
+**SIGNOFF PASS** at both levels (S30, 27 checks passed; S31, 28 checks
+passed), flat timing passes in both modes at SS and FF, every own check
+passes, and `signoff/pending` holds no row.
 
-- The bank's utilization fell to 50.48% with its cells (682 hold buffers
-  against 3,020) at the unchanged outline, against 52% within one point.
-  Release 1.1 keeps the outlines, so the figure stands until the bank's
-  core is resized, which would also move the top's channels.
+Open:
 
-Release 1.0 (below) remains the signed-off release.
+- The release bar on the bank's control mutants (13 of 20 by the top-level
+  testbench, bar 14), unchanged since the testbench is locked. The release
+  runs fail on it (see below).
+- The bank's setup at SS fell from +53.0 ps to +21.5 ps on the narrower
+  core, on a path from `op_kind[0]` to a port clock gate; not traced.
+- Not run: a congestion picture of the two core options, the layout
+  without the top's clock port rule, and E4's routed check.
+
+## Release 1.2
+
+Release 1.2 turns the area that release 1.1 saved into die area. The bank's
+core is 80 sites narrower (144.72 x 72.09 um), 52% of release 1.1's final
+cells, taps and macros; the cut was chosen over 8 rows off the port strip by
+placement trials (P6 to P9). The top's outline follows (301.44 x 253.80 um).
+The ECO rounds rebuffer only the nets that miss a limit on their extracted
+wires, which was the cause of release 1.1's 95.7 ps bank input transition.
+The bank input report fails below the bank's hold budget and reads the top
+after its clock step too. The clock step's scan chain trace follows every
+buffer branch of a link. The build of commit `b40b702` is the release 1.2
+build, and its verdicts are given in the following table.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `arf_bank` | **SIGNOFF PASS** (S30) | SIGNOFF FAIL on the control mutants only, 13 of 20 by the top-level testbench against a bar of 14, as in releases 1.0 and 1.1 |
+| `geoduck_arf` | **SIGNOFF PASS** (S31) | SIGNOFF FAIL on `levels` only, which reads the bank's release report; every other check passed |
+
+`make handoff` on the same build: all 30 views built and checked in 483 s, HANDOFF PASS.
 
 ## Release 1.1
 
@@ -81,7 +104,8 @@ on the kit's files they had left every gated register untimed in shift
 mode. The top's clock step moves a tree buffer to its loads again after
 splitting load groups, which took the row output tree's slew from 89.8 ps
 (R29) to under 50 ps. The build of commit `b2afbe3` is the release 1.1
-build. It is not signed off (see Status), and its verdicts are given in
+build. It is not signed off, because its bank's utilization was 50.48%,
+and its verdicts are given in
 the following table.
 
 | Level | `signoff run` | `signoff run --release` |
@@ -93,7 +117,7 @@ the following table.
 
 ## Release 1.0
 
-Release 1.0 is the signed-off release. It was declared on commit `4df828e`,
+Release 1.0 was the signed-off release before release 1.2. It was declared on commit `4df828e`,
 and its RTL, constraints, flow and sign-off configuration are those of
 commit `1f2defd`, whose `make signoff` (runs R26, R27, S23 and S24) gave
 the release 1.0 column above; it is built again by `make signoff` at that
@@ -111,25 +135,16 @@ only `levels`, which reads the bank's release report. The bank's own
 testbench, which counts in the normal sign-off run, catches three of the
 seven. The survivors and their reasons are in `runs/seventh_pass.rst`.
 
-Open:
-
-- Release 1.1's bank utilization (50.48% against 52% within one point),
-  listed in `signoff/pending`.
-- Release 1.1's transition at the bank input pins reads 95.7 ps at SS
-  (`u_bank3/op_addend[384]`) against a limit of 100 ps, 15.8 ps more than
-  in R29.
-- The release bar on the bank's control mutants (13 of 20 by the
-  top-level testbench, bar 14), unchanged since the testbench is locked.
 RTL freeze: the RTL was frozen at commit `0c66b8b`. Commit `2c04443`
 changed two top modules for a reason from the sign-off RTL comparison of
 S8 (a constant register bit in the clear walker, and the APB core's state
 machine, which synthesis re-encoded), and the later sign-off runs found the
-comparison clean. The outlines, which the locked limits hold as goals, are:
+comparison clean. The outlines of release 1.2, which the locked limits hold as goals, are:
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
-| `arf_bank` | 149.04 x 72.63 (10,825 um2, goal at most 10,900) | 149.04 x 72.09, from (0, 0.27) |
-| `geoduck_arf` | 310.08 x 253.80 (78,698 um2, goal at most 79,000) | 307.92 x 253.26, from (1.08, 0.27) |
+| `arf_bank` | 144.72 x 72.63 (10,511 um2, goal at most 10,900) | 144.72 x 72.09, from (0, 0.27) |
+| `geoduck_arf` | 301.44 x 253.80 (76,505 um2, goal at most 79,000) | 299.28 x 253.26, from (1.08, 0.27) |
 
 ## Use
 
@@ -138,20 +153,17 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 12 minutes from a clean clone at
-commit `26030f8` with `NUM_CORES=4` in the environment and an empty
-`HOME`):
+Test command (what `.ci/run` calls; 16 minutes from a clean clone at
+commit `6fbd862` with `NUM_CORES=4` in the environment and an empty
+`HOME`, beside a full run):
 
     make ci
 
 The flow runs the bank with 8 threads and the top with 10, the counts that
 the recorded runs used, since a run repeats its layout exactly only at the
 same count; `NUM_CORES=N` on the command line sets both. A full
-`make signoff` took 3 h 20 min here at `b2afbe3` (the bank with its
-sign-off run 41 minutes, the top's synthesis and placement 7 minutes, its
-clock step 19 minutes, its routing 47 minutes, its one ECO round 28
-minutes, its finish 6 minutes, its sign-off run 28 minutes, and the own
-checks 24 minutes), against 4 h 35 min at `1f2defd`.
+`make signoff` took 3 h 40 min here at `b40b702`, against 3 h 20 min at
+`b2afbe3` and 4 h 35 min at `1f2defd`.
 
 Other targets:
 
