@@ -25,6 +25,7 @@
   "bench": {
     "top": "geoduck_arf_tb",
     "files": [
+      "models/arf_macro_pins_pkg.sv",
       "rtl/arf_apb_core.sv",
       "rtl/arf_apb_port.sv",
       "rtl/arf_apb_regs.sv",
@@ -48,6 +49,7 @@
       "models/fakeregfile_128x64.sv",
       "models/fakeregfile_32x46.sv",
       "tb/arf_ref_pkg.sv",
+      "tb/arf_bank_monitor.sv",
       "tb/geoduck_arf_tb.sv"
     ],
     "inc": [],

@@ -790,6 +790,48 @@ kernels, and it is what holds the idle power to its target (section 11.3).
 Each gate's enable includes the reset of its domain, and ``test_mode`` opens
 all gates in shift mode.
 
+Each bank has 36 clock gates, four in the control block and four in each
+lane. A gate opens at a clock edge when its enable, latched while the clock
+is low, is 1, and the registers behind it then load. For an operation taken
+at edge E1 (section 5.1), the gates open at the edges given in the following
+table. Lane ``l`` means the gate of that lane alone.
+
+======================= ================================ ============================================
+Gate                    Registers                        Opens at
+======================= ================================ ============================================
+control port            kind, region, row and mask of B0 E1 of every operation
+lane ``l`` port         addend of B0                     E1 of an add with ``op_mask[l]`` set
+control read stage      region, row and forward selects  E2 of every operation
+                        of B1
+lane ``l`` operand      operand of B1                    E2 of a clear, or of an add with
+                                                         ``op_mask[l]`` set
+control write stage     region and row of B2             E3 of a clear, or of an add with a mask
+                                                         that is not zero
+lane ``l`` result       result of B2                     E3 of a clear, or of an add with
+                                                         ``op_mask[l]`` set
+lane ``l`` copy         result of B3                     E4 of a clear, or of an add with
+                                                         ``op_mask[l]`` set
+return                  return register (``ret_data``)   E3 of a read
+======================= ================================ ============================================
+
+Out of reset no gate opens at any other edge. A bank with no operation in
+flight therefore clocks none of its data registers, whether the unit is idle
+or busy with the other banks. Every gate opens at every edge at which the
+bank's reset is asserted, that is from the edge after its port register first
+samples ``rst_n`` low to the edge at which it first samples ``rst_n`` high
+again, so that the registers behind it can take their reset. The row registers then load in
+every reset cycle, and the row at ``op_row`` moves through B0, B1 and B2.
+``test_mode`` opens every gate.
+
+The rule is seen at the register files' pins, which every netlist keeps. Out
+of reset, the read row of a bank's register files changes only at E1 of an
+operation, the write row changes only at an edge after which a write enable
+of the bank is 1, and a lane's write data changes only at an edge after which
+one of that lane's write enables is 1. In reset the read and write enables are
+0, and after three reset edges in a row the write row equals the read row of
+two edges before. The top-level testbench checks these in all four banks
+(section 11.1).
+
 The gated and ungated branches have different insertion delays. Each level
 keeps its port registers near the mean clock arrival that its budgets count
 from (section 6.2), and the top's tree is delayed so that the banks'
@@ -939,7 +981,8 @@ most 1.5 times the planned cells in its locked limits.
 
 This specification and a reference model come before the RTL. The top-level
 testbench is self-checking against the model, drives only the ports, and tests
-the banks where they stand. Where the Geoduck-ARF Interface Specification
+the banks where they stand. It also checks the bank clock gate rule of section
+9 at the register files' pins, which the register file models record for it. Where the Geoduck-ARF Interface Specification
 leaves an outcome free, the scoreboard accepts every allowed outcome and
 nothing else. The runs are listed in the following table.
 

@@ -7,7 +7,8 @@ Geoduck-ARF Verification Notes
 
 The top-level testbench ``geoduck_arf_tb`` drives only the ports of
 ``geoduck_arf`` and checks every output against the reference model
-``arf_ref_pkg``. Both were written from the Geoduck-ARF Interface
+``arf_ref_pkg``. It also checks the banks' clock gates at the register files'
+pins (section 2). Both were written from the Geoduck-ARF Interface
 Specification. Where the specification leaves an outcome free (section 5, and
 the window of accumulates around a core reset in section 7.2), the scoreboard
 accepts every allowed outcome and nothing else. The banks are tested where
@@ -54,7 +55,56 @@ Figure                              Value   Bound
 The row figure is the smallest count over nine 1,000-cycle windows at
 different phases.
 
-2 Bank Testbench
+2 Bank Clock Gate Rules
+=======================
+
+The top-level testbench checks the bank clock gate rule of the Geoduck-ARF
+Specification, section 9, in all four banks and in every run. The gates
+cannot be watched directly. The sign-off command keeps the testbench out of
+the design, and its design check fails a bind into a design module. The flat
+netlists of gate simulation also keep no clock gate instance. The rule is
+therefore checked at the register files' pins, which the RTL, the
+synthesized, final and mutated netlists all keep.
+
+Each register file model finds its bank and lane in its own instance path
+(``u_bankN`` and ``g_lane[L]``) and records its read and write pins in the
+package ``arf_macro_pins_pkg`` half a cycle after each clock edge. A model
+outside the four banks records nothing. The monitor ``arf_bank_monitor`` in
+the testbench judges each edge from that record. It takes the bank's reset
+edges from ``rst_n`` alone, four edges after each low sample, through the
+top's reset synchronizer, the top reset register and the bank's port
+register, and starts at the first reset edge, since the pipeline holds random
+state until then. Each run fails at its end unless all 64 register files were
+found exactly once and every bank was checked both in and out of reset.
+
+The checks are given in the following table.
+
+=============================== ================================ ==============================================
+Check                           Gate                             Fails on
+=============================== ================================ ==============================================
+read row moves only for an      control port                     a read row change after which no read enable
+operation                                                        is 1, unless every lane of one region writes
+                                                                 that row two edges later (a clear), or the
+                                                                 testbench accepted a request for that bank and
+                                                                 row that reached it empty (a zero mask, or an
+                                                                 index outside bounds in force since it was
+                                                                 accepted)
+write row moves only with a     control write stage              a write row change after which no write enable
+write                                                            of the bank is 1
+write data changes only with    lane result                      a change of a lane's write data after which
+the lane's write                                                 neither of the lane's write enables is 1
+row pins agree                  control port and write stage     a lane whose rows differ from lane 0's
+one region written              control write stage              both write enables of a lane at once
+reset                           every gate, in reset             after three reset edges in a row, a write row
+                                                                 other than the read row of two edges before,
+                                                                 or a read or write enable of 1
+=============================== ================================ ==============================================
+
+The lane port, operand and copy gates and the return gate drive no register
+file pin, and no check of the top-level testbench reaches them. The bank
+testbench checks ``ret_valid`` and ``ret_data`` at the bank's own ports.
+
+3 Bank Testbench
 ================
 
 A second testbench, ``arf_bank_tb``, drives one bank partition directly from
@@ -67,23 +117,54 @@ the bank's sign-off configuration (``+test=random +seed=1``,
 bank's coverage and mutants. At a release only the design's own bench counts,
 which for the bank is the top-level testbench.
 
-3 Mutants and Coverage
+4 Mutants and Coverage
 ======================
 
 The sign-off mutation check catches 28 of 30 mutants drawn over all modules
-and 19 of 20 in control logic, against bars of 26 and 14. The coverage check
+and 20 of 20 in control logic, against bars of 26 and 14. The coverage check
 passes on the RTL with all runs together, and both checks run in CI.
 
-The bank's own draw catches 29 of 30 and 16 of 20 with both testbenches
-(bars 26 and 14), and 13 of 20 in control logic with the top-level testbench
-alone, which would miss the bar at a release. Its four survivors are
-clock-gate enable terms of the bank's port, read-stage and write-stage
-registers, whose extra or missing loads are used only behind a registered
-valid or write bit that opens the gate in both designs.
+The bank's own draw catches 29 of 30 and 20 of 20 with both testbenches
+(bars 26 and 14). With the top-level testbench alone, which is what counts at
+a release, it catches 29 of 30 and 19 of 20. Before the checks of section 2
+the top-level testbench caught 13 of 20. The seven mutants that it then
+missed, and what catches each now, are given in the following table, with
+the first failing line of each mutant's run.
 
-Three mutants of the top-level draw survive. None of them changes an output
-in a way that the interface specification defines, so no test at the ports
-can catch them. They are listed in the following table with the reason.
+=== ================================================ ===================================================
+#   Mutant                                           Failing line
+=== ================================================ ===================================================
+91  reset term of the write-stage gate enable        ``bank 0 lane 0: in reset the wide write row is
+    stuck at 0                                       127, not 0, the read row two edges before``
+97  the control block's reset inverted               ``bank 0 lane 0: write data changed with no write``
+99  reset term of the read-stage gate enable         ``bank 0 lane 0: in reset the wide write row is
+    inverted                                         127, not 0, the read row two edges before``
+104 ``valid_b0`` not reset                           not caught by the top-level testbench (below)
+105 reset term of the write-stage gate enable        ``bank 0: write row moved from 2 to 0 with no
+    stuck at 1                                       write``
+106 ``op_valid`` term of the port gate enable        ``bank 0: read row moved to 0 with no operation``
+    stuck at 1
+109 the control block's reset stuck at 1 in the      ``bank 0: write row moved from 127 to 0 with no
+    gate enables                                     write``
+=== ================================================ ===================================================
+
+Mutant 104 leaves ``valid_b0`` unreset, so that it takes ``op_valid`` during
+the bank's reset. The top stops sending operations before the bank's reset
+asserts and sends none until the bank has left it, so ``op_valid`` is 0 in
+every reset cycle and ``valid_b0`` is 0 in both designs. No test through the
+top's ports reaches it, and no proof was run on it. The bank testbench, which
+presents operations during reset, catches it.
+
+The bank draw's one survivor in all modules (3) holds a lane port gate's test
+enable at 1, so that the lane's addend register loads every cycle. That
+register drives no register file pin, and its contents are used only behind
+the operand gate.
+
+Two mutants of the top-level draw survive. Neither changes an output in a way
+that the interface specification defines, so no test at the ports can catch
+them. They are listed in the following table with the reason. Mutant 96, a
+bank's write-stage gate enable stuck at 1, survived release 1.2 and is now
+caught by the write row check of section 2.
 
 === ========================================== =====================================================
 #   Mutant                                     Why no port-level test can see it
@@ -96,12 +177,9 @@ can catch them. They are listed in the following table with the reason.
     clock-gate enable stuck at 0               reset instead of loading stale staging data. It
                                                differs only while ``wbrow_valid`` is 0, where the
                                                specification leaves it undefined.
-96  a bank's write-stage control clock-gate    The row and region registers of the write stage then
-    enable stuck at 1                          load every cycle. Every reader is masked by the write
-                                               bits, which imply a load in both designs.
 === ========================================== =====================================================
 
-4 Writeback Latency
+5 Writeback Latency
 ===================
 
 ``make check-latency`` simulates the top alone, sends one writeback request
@@ -114,7 +192,7 @@ only if it fails. Integer requests of 64 rows at stride 4 run past index 127,
 so half of those rows are out of bounds and written as zeros, which leaves
 the first row and its latency unchanged.
 
-5 Four-State Reset Simulation
+6 Four-State Reset Simulation
 =============================
 
 ``make check-xprop`` starts the top in Icarus with every register unknown,
@@ -180,7 +258,7 @@ same way. In functional operation the scan outputs carry their last
 registers' data, and the interface specification gives them no value
 there. A netlist run takes about 20 s and the bad case about 55 s.
 
-6 Scan Shift
+7 Scan Shift
 ============
 
 ``make check-scan`` traces each chain of both final netlists from its
@@ -194,16 +272,17 @@ polarity and clock domain, not scan timing, which sign-off times in the
 shift mode. ``make check-scan-bad`` breaks one scan input and one scan
 enable in a copy of the bank netlist and passes only if both chains fail.
 
-7 Not Run
+8 Not Run
 =========
 
 No test pattern generation or fault simulation has been run on the scan
 chains, so the scan check shows that the chains shift, not what faults they
-reach. The hand-off views of ``make handoff`` were built on runs R26 and
-R27, and its check found all 30 present, non-empty and standalone, but no
-view has been read back by a parent flow. ``signoff run --release`` fails
-on the bank's control mutants, 13 of 20 caught by the top-level testbench
-against a bar of 14; no test was added for the seven survivors, and none
-was shown equivalent by a proof. The idle-power check propagates activity without glitches. Results
+reach. The hand-off views of ``make handoff`` are checked present,
+non-empty and standalone, but no view has been read back by a parent flow.
+The top-level testbench does not reach mutant 104 of the bank's control draw
+(section 4), and no proof was run on it. The clock gate rule of section 2 is
+not checked for the lane port, operand and copy gates or the return gate,
+and it is checked only as far as the register file pins show it, not at the
+gates' own pins. The idle-power check propagates activity without glitches. Results
 of the own checks on the final layout are given in the run record, with the
 run that made them.
