@@ -224,3 +224,11 @@ idle power are given in the Geoduck-ARF Specification and the run records.
   least 32.3 ps after the bank's mean clock arrival at FF at the clock step
   and 33.5 ps routed (``u_bank0/op_addend[220]``), so the 30 ps budget
   holds.
+* The release 1.3 build of commit ``cd3f466`` (sign-off runs S32 and S33)
+  has release 1.2's RTL, constraints and flow, and its final layouts equal
+  release 1.2's. Both levels pass sign-off and the release runs, since the
+  top-level testbench now checks the bank clock gates at the register file
+  pins and catches 19 of the bank's 20 control mutants. The register file
+  models record their pins in the package ``arf_macro_pins_pkg``
+  (``models/arf_macro_pins_pkg.sv``), which a parent simulation that reuses
+  the models must compile ahead of them.

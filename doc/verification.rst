@@ -129,7 +129,8 @@ The bank's own draw catches 29 of 30 and 20 of 20 with both testbenches
 a release, it catches 29 of 30 and 19 of 20. Before the checks of section 2
 the top-level testbench caught 13 of 20. The seven mutants that it then
 missed, and what catches each now, are given in the following table, with
-the first failing line of each mutant's run.
+the first failing line of each mutant's run in the bank's release run on
+run R37.
 
 === ================================================ ===================================================
 #   Mutant                                           Failing line
@@ -140,7 +141,7 @@ the first failing line of each mutant's run.
 99  reset term of the read-stage gate enable         ``bank 0 lane 0: in reset the wide write row is
     inverted                                         127, not 0, the read row two edges before``
 104 ``valid_b0`` not reset                           not caught by the top-level testbench (below)
-105 reset term of the write-stage gate enable        ``bank 0: write row moved from 2 to 0 with no
+105 reset term of the write-stage gate enable        ``bank 3: write row moved from 56 to 58 with no
     stuck at 1                                       write``
 106 ``op_valid`` term of the port gate enable        ``bank 0: read row moved to 0 with no operation``
     stuck at 1

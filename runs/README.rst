@@ -89,6 +89,8 @@ R33  geoduck_arf  4_1_cts       stopped  not read not read  not run   none  not 
 R34  geoduck_arf  5_2_route     +13.6    0        +11.0     0         none  not read  outline_recovery.rst
 R35  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1      outline_recovery.rst (S30)
 R36  geoduck_arf  6_final       +10.0    0        +3.8      0         0     64.9      outline_recovery.rst (S31)
+R37  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1      gate_rules.rst (S32)
+R38  geoduck_arf  6_final       +10.0    0        +3.8      0         0     64.9      gate_rules.rst (S33)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -142,7 +144,9 @@ its clock step. R34 continued R33 in the same clone with the corrected chain
 trace, 7 threads, and was stopped in detailed routing to leave the machine to
 the next run; its timing is that of its clock step. R35 and R36 are the
 bank and the top of ``make signoff`` at ``b40b702`` from a fresh clone with
-an empty build folder, uninterrupted: the release 1.2 build.
+an empty build folder, uninterrupted: the release 1.2 build. R37 and R38 are
+those of ``make signoff`` at ``cd3f466``, the release 1.3 build, with the
+same RTL, constraints and flow; their final DEFs equal R35's and R36's.
 
 2 Records
 =========
@@ -201,6 +205,10 @@ Record                           Subject
                                  the bank input budget at the clock step and
                                  routed, the scan chain trace at the clock
                                  step, runs P6 to P9, E5 and R32 to R36
+``gate_rules.rst``               release 1.3: the bank clock gate rules in the
+                                 top-level testbench, the control mutants
+                                 before and after, the trace of the bank's
+                                 setup loss, runs R37, R38, S32 and S33
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
