@@ -266,9 +266,10 @@ $(call STAMP,geoduck_arf)/floorplan.done: | $(call STAMP,arf_bank)/views.done
 
 # CI: the sign-off command's quick groups, the bank through global
 # placement with the tools' own reports, the early checks of both levels,
-# and the two checks of the flow seen failing on their bad inputs
-ci: ci-bench ci-flow ci-early ci-flow-bad check-floorplan-bad
-	@echo "ci: 5 passed, 0 failed"
+# the two checks of the flow seen failing on their bad inputs, and the bank
+# clock gate rules on the RTL and on their bad case
+ci: ci-bench ci-flow ci-early ci-flow-bad check-floorplan-bad check-gate-rules check-gate-rules-bad
+	@echo "ci: 7 passed, 0 failed"
 
 ci-bench:
 	signoff run signoff/arf_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/arf_bank
@@ -712,7 +713,7 @@ report-bank-inputs-cts: $(CTS_VIEWS)/geoduck_arf.spef
 # Every level to GDS, the sign-off command at both levels and the project's
 # own checks. Each step runs even when one before it failed, and the target
 # fails at the end if any did.
-SIGNOFF_STEPS = signoff-bank signoff-top check-latency check-xprop check-xprop-netlist check-scan flat-timing \
+SIGNOFF_STEPS = signoff-bank signoff-top check-latency check-xprop check-xprop-netlist check-gate-rules-netlist check-scan flat-timing \
                 check-clock-slew check-idle-power check-vt-share check-utilization
 
 signoff:
@@ -860,3 +861,34 @@ check-xprop-netlist-bad:
 	  XPROP_BUILD=$(XPROP_NETLIST_BAD)/run scripts/check_reset_xprop.sh > $(XPROP_NETLIST_BAD)/check.log 2>&1
 	grep -E '^XPROP FAIL acc0_ready ' $(XPROP_NETLIST_BAD)/check.log
 	@echo "check_reset_xprop failed on the top netlist without the skid-buffer reset, as expected"
+
+# ----------------------------------------------------------------------------
+# Bank clock gate rules
+# ----------------------------------------------------------------------------
+
+.PHONY: check-gate-rules check-gate-rules-netlist check-gate-rules-bad
+
+GATE_RULES_BAD = build/gate_rules/bad
+
+# The top-level testbench with a monitor bound to every bank and register
+# file, on the RTL and on the final netlists. It is the project's own
+# simulation, not the sign-off bench, so the binds may reach inside.
+check-gate-rules:
+	scripts/check_gate_rules.sh
+
+check-gate-rules-netlist:
+	GATE_RULES_VIEW=netlist GATE_RULES_TOP_NETLIST=$(TOP_NETLIST) GATE_RULES_BANK_NETLIST=$(BANK_NETLIST) \
+	  scripts/check_gate_rules.sh
+
+# The patch opens every bank's port gate at every edge, and the check must
+# name the read row that moves with no operation
+check-gate-rules-bad:
+	rm -rf $(GATE_RULES_BAD)
+	mkdir -p $(GATE_RULES_BAD)
+	cp -r rtl $(GATE_RULES_BAD)/rtl
+	patch -p1 -d $(GATE_RULES_BAD) < tests/cases/gate_rules_bad/port_gate_valid.patch > /dev/null
+	! GATE_RULES_RTL=$(GATE_RULES_BAD)/rtl GATE_RULES_BUILD=$(GATE_RULES_BAD)/run \
+	  scripts/check_gate_rules.sh > $(GATE_RULES_BAD)/check.log 2>&1
+	grep -E '^test=workload: GATE RULES FAIL bank [0-3]: read row moved from [0-9]+ to [0-9]+ with no operation at the port' \
+	  $(GATE_RULES_BAD)/check.log | head -n 1
+	@echo "check_gate_rules failed with the port gates held open, as expected"

@@ -25,7 +25,6 @@
   "bench": {
     "top": "geoduck_arf_tb",
     "files": [
-      "models/arf_macro_pins_pkg.sv",
       "rtl/arf_apb_core.sv",
       "rtl/arf_apb_port.sv",
       "rtl/arf_apb_regs.sv",
@@ -49,7 +48,6 @@
       "models/fakeregfile_128x64.sv",
       "models/fakeregfile_32x46.sv",
       "tb/arf_ref_pkg.sv",
-      "tb/arf_bank_monitor.sv",
       "tb/geoduck_arf_tb.sv"
     ],
     "inc": [],

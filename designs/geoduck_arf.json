@@ -56,12 +56,10 @@
   "bench": {
     "top": "geoduck_arf_tb",
     "files": [
-      "models/arf_macro_pins_pkg.sv",
       "models/fakeram7_64x256.sv",
       "models/fakeregfile_128x64.sv",
       "models/fakeregfile_32x46.sv",
       "tb/arf_ref_pkg.sv",
-      "tb/arf_bank_monitor.sv",
       "tb/geoduck_arf_tb.sv"
     ],
     "inc": [],

@@ -226,9 +226,11 @@ idle power are given in the Geoduck-ARF Specification and the run records.
   holds.
 * The release 1.3 build of commit ``cd3f466`` (sign-off runs S32 and S33)
   has release 1.2's RTL, constraints and flow, and its final layouts equal
-  release 1.2's. Both levels pass sign-off and the release runs, since the
-  top-level testbench now checks the bank clock gates at the register file
-  pins and catches 19 of the bank's 20 control mutants. The register file
-  models record their pins in the package ``arf_macro_pins_pkg``
-  (``models/arf_macro_pins_pkg.sv``), which a parent simulation that reuses
-  the models must compile ahead of them.
+  release 1.2's. Both levels pass sign-off. Its release runs passed only
+  because the top-level testbench read the register files' pins from inside
+  the design, against the sign-off bench rule, so that pass is withdrawn.
+* From release 1.4 the register file models are plain behavioural models
+  again, and a parent simulation that reuses them needs no package. The
+  bank clock gate rule is checked by ``make check-gate-rules``, with probes
+  in ``tests/gate_rules`` bound to ``arf_bank`` and to the register file
+  modules.

@@ -829,8 +829,8 @@ operation, the write row changes only at an edge after which a write enable
 of the bank is 1, and a lane's write data changes only at an edge after which
 one of that lane's write enables is 1. In reset the read and write enables are
 0, and after three reset edges in a row the write row equals the read row of
-two edges before. The top-level testbench checks these in all four banks
-(section 11.1).
+two edges before. A simulation of the project's own checks these in all
+four banks, on the RTL and on the final netlists (section 11.1).
 
 The gated and ungated branches have different insertion delays. Each level
 keeps its port registers near the mean clock arrival that its budgets count
@@ -981,8 +981,10 @@ most 1.5 times the planned cells in its locked limits.
 
 This specification and a reference model come before the RTL. The top-level
 testbench is self-checking against the model, drives only the ports, and tests
-the banks where they stand. It also checks the bank clock gate rule of section
-9 at the register files' pins, which the register file models record for it. Where the Geoduck-ARF Interface Specification
+the banks where they stand. It reads nothing inside the design. The bank
+clock gate rule of section 9 is checked by a separate simulation of the same
+testbench, with probes bound into the banks and register files (Geoduck-ARF
+Verification Notes, section 2). Where the Geoduck-ARF Interface Specification
 leaves an outcome free, the scoreboard accepts every allowed outcome and
 nothing else. The runs are listed in the following table.
 

@@ -7,9 +7,8 @@ Geoduck-ARF Verification Notes
 
 The top-level testbench ``geoduck_arf_tb`` drives only the ports of
 ``geoduck_arf`` and checks every output against the reference model
-``arf_ref_pkg``. It also checks the banks' clock gates at the register files'
-pins (section 2). Both were written from the Geoduck-ARF Interface
-Specification. Where the specification leaves an outcome free (section 5, and
+``arf_ref_pkg``. Nothing inside the design is read by it. Both were written
+from the Geoduck-ARF Interface Specification. Where the specification leaves an outcome free (section 5, and
 the window of accumulates around a core reset in section 7.2), the scoreboard
 accepts every allowed outcome and nothing else. The banks are tested where
 they stand.
@@ -58,37 +57,37 @@ different phases.
 2 Bank Clock Gate Rules
 =======================
 
-The top-level testbench checks the bank clock gate rule of the Geoduck-ARF
-Specification, section 9, in all four banks and in every run. The gates
-cannot be watched directly. The sign-off command keeps the testbench out of
-the design, and its design check fails a bind into a design module. The flat
-netlists of gate simulation also keep no clock gate instance. The rule is
-therefore checked at the register files' pins, which the RTL, the
-synthesized, final and mutated netlists all keep.
+The bank clock gate rule of the Geoduck-ARF Specification, section 9, is
+checked by the project's own simulation, ``make check-gate-rules``. The
+sign-off testbench cannot check it, because it observes the design at the
+top's ports only, and the gates change no port. The check builds the
+top-level testbench unchanged and binds three modules into it:
 
-Each register file model finds its bank and lane in its own instance path
-(``u_bankN`` and ``g_lane[L]``) and records its read and write pins in the
-package ``arf_macro_pins_pkg`` half a cycle after each clock edge. A model
-outside the four banks records nothing. The monitor ``arf_bank_monitor`` in
-the testbench judges each edge from that record. It takes the bank's reset
-edges from ``rst_n`` alone, four edges after each low sample, through the
-top's reset synchronizer, the top reset register and the bank's port
-register, and starts at the first reset edge, since the pipeline holds random
-state until then. Each run fails at its end unless all 64 register files were
-found exactly once and every bank was checked both in and out of reset.
+- a probe in every ``arf_bank``, which records ``op_valid`` and ``rst_n`` at
+  the bank's ports,
+- a probe in every register file (``fakeregfile_128x64`` and
+  ``fakeregfile_32x46``), which records its read and write pins,
+- the monitor ``arf_bank_monitor`` in the testbench, which judges each clock
+  edge from that record.
+
+The probes sample half a cycle before each rising edge and find their bank
+and lane in their own instance path (``u_bankN`` and ``g_lane[L]``). The bank
+is a hardened partition and the register files are macros, so their module
+and port names are the same in the RTL and in every netlist, and the same
+binds serve both. The bank is in reset at each edge after one at which its
+``rst_n`` port was low, through its port reset register. The rules start at
+the bank's first reset edge, since the pipeline holds random state until
+then. The probes and the monitor are in ``tests/gate_rules``, and no file of
+the sign-off bench or the design names them.
 
 The checks are given in the following table.
 
 =============================== ================================ ==============================================
 Check                           Gate                             Fails on
 =============================== ================================ ==============================================
-read row moves only for an      control port                     a read row change after which no read enable
-operation                                                        is 1, unless every lane of one region writes
-                                                                 that row two edges later (a clear), or the
-                                                                 testbench accepted a request for that bank and
-                                                                 row that reached it empty (a zero mask, or an
-                                                                 index outside bounds in force since it was
-                                                                 accepted)
+read row moves only for an      control port                     a read row change at an edge where the bank's
+operation                                                        ``op_valid`` was 0 and the bank was not in
+                                                                 reset
 write row moves only with a     control write stage              a write row change after which no write enable
 write                                                            of the bank is 1
 write data changes only with    lane result                      a change of a lane's write data after which
@@ -100,9 +99,27 @@ reset                           every gate, in reset             after three res
                                                                  or a read or write enable of 1
 =============================== ================================ ==============================================
 
+Each of the twelve runs of the top-level testbench is run from a random
+start state (Verilator, ``+verilator+rand+reset+2``, seed 1). A run passes
+only when it exits with status 0, the testbench prints ``BENCH PASS``, and
+the monitor's last line reports four banks and 64 register files, each
+found once and checked both in and out of reset. Anything else fails it,
+including a time-out (300 s a run on the RTL, 3,600 s on the netlists).
+
+``make check-gate-rules`` runs on the RTL in CI. In ``make signoff``,
+``check-gate-rules-netlist`` runs on the top's final netlist with the bank's
+final netlist under it, with the kit's cell models and 10 ps on every flop
+and latch output, as in section 6. ``make check-gate-rules-bad`` applies a
+patch in ``tests/cases/gate_rules_bad`` that holds the port gate enable of
+every bank's control block at 1, and passes only if the check fails on a
+read row that moves with no operation. Its first failing line reads
+``test=workload: GATE RULES FAIL bank 0: read row moved from 127 to 0 with
+no operation at the port (clk edge 259, 259.500 ns)``.
+
 The lane port, operand and copy gates and the return gate drive no register
-file pin, and no check of the top-level testbench reaches them. The bank
-testbench checks ``ret_valid`` and ``ret_data`` at the bank's own ports.
+file pin, and this check does not reach them. The bank testbench checks
+``ret_valid`` and ``ret_data`` at the bank's own ports. The check counts
+toward no sign-off figure, and no mutant is counted as caught by it.
 
 3 Bank Testbench
 ================

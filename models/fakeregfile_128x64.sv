@@ -29,23 +29,4 @@ module fakeregfile_128x64 (
     end
   end
 
-  // ----------------------------------------------------------------------------
-  // Pin record
-  // ----------------------------------------------------------------------------
-
-  // The testbench judges the bank's clock gates by these pins, which every
-  // netlist keeps. They are sampled mid-cycle, away from the clock edges.
-  import arf_macro_pins_pkg::*;
-
-  int place;
-
-  initial begin
-    place = place_of($sformatf("%m"));
-    enrol(place, MACRO_WIDE);
-  end
-
-  always @(negedge rclk) begin
-    record(place, MACRO_WIDE, {ren_in, raddr_in, wen_in, waddr_in, wdata_in});
-  end
-
 endmodule

@@ -29,23 +29,4 @@ module fakeregfile_32x46 (
     end
   end
 
-  // ----------------------------------------------------------------------------
-  // Pin record
-  // ----------------------------------------------------------------------------
-
-  // The testbench judges the bank's clock gates by these pins, which every
-  // netlist keeps. They are sampled mid-cycle, away from the clock edges.
-  import arf_macro_pins_pkg::*;
-
-  int place;
-
-  initial begin
-    place = place_of($sformatf("%m"));
-    enrol(place, MACRO_INT);
-  end
-
-  always @(negedge rclk) begin
-    record(place, MACRO_INT, {ren_in, 2'b00, raddr_in, wen_in, 2'b00, waddr_in, 18'd0, wdata_in});
-  end
-
 endmodule

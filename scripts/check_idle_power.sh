@@ -126,7 +126,7 @@ EOF
 # the activity itself.
 verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal \
   --top-module geoduck_arf_tb -Mdir "$BUILD/obj" -o bench \
-  "$RTL"/*.sv models/*.sv "$BUILD/ICGx2_ASAP7_75t_L.sv" tb/arf_ref_pkg.sv tb/arf_bank_monitor.sv tb/geoduck_arf_tb.sv \
+  "$RTL"/*.sv models/*.sv "$BUILD/ICGx2_ASAP7_75t_L.sv" tb/arf_ref_pkg.sv tb/geoduck_arf_tb.sv \
   "$BUILD/power_monitor.sv" > "$BUILD/build.log" 2>&1 \
   || { grep -m 10 '%Error' "$BUILD/build.log"; fail "bench not built, see $BUILD/build.log"; }
 

@@ -91,13 +91,13 @@ load_ff   = 10
 name  = "fakeregfile_128x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["models/arf_macro_pins_pkg.sv", "models/fakeregfile_128x64.sv"]
+model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_32x46"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["models/arf_macro_pins_pkg.sv", "models/fakeregfile_32x46.sv"]
+model = ["models/fakeregfile_32x46.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -117,6 +117,5 @@ reason = "flip-flops become scan flip-flops after synthesis, and the chains are 
 top      = "arf_bank_tb"
 files    = ["rtl/arf_bank.sv", "rtl/arf_bank_ctrl.sv", "rtl/arf_bank_lane.sv", "rtl/arf_bank_adder.sv",
             "rtl/arf_regfile_wide.sv", "rtl/arf_regfile_int.sv", "rtl/arf_clock_gate.sv",
-            "models/arf_macro_pins_pkg.sv", "models/fakeregfile_128x64.sv", "models/fakeregfile_32x46.sv",
-            "tb/arf_bank_tb.sv"]
+            "models/fakeregfile_128x64.sv", "models/fakeregfile_32x46.sv", "tb/arf_bank_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=reset +seed=3"]

@@ -49,13 +49,13 @@ driver = "BUFx4_ASAP7_75t_L"
 name  = "fakeregfile_128x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["models/arf_macro_pins_pkg.sv", "models/fakeregfile_128x64.sv"]
+model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_32x46"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["models/arf_macro_pins_pkg.sv", "models/fakeregfile_32x46.sv"]
+model = ["models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"

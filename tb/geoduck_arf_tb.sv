@@ -176,59 +176,6 @@ module geoduck_arf_tb;
   endfunction
 
   // ==========================================================================
-  // Bank clock gate rules
-  // ==========================================================================
-
-  arf_bank_monitor bank_monitor (
-    .clk   (clk),
-    .rst_n (rst_n)
-  );
-
-  // Accepted requests, for the read row moves that no read or clear explains
-  typedef struct {
-    int          bank;
-    int          row;
-    int          region;
-    int          index;
-    logic [7:0]  mask;
-    longint      edge_no;
-  } request_t;
-
-  localparam int REQUEST_AGE = 1000;
-
-  request_t requests[$];
-
-  // A request reaches its bank with no lane to read or write when its mask
-  // is empty or its index lies outside bounds that were in force since it
-  // was accepted
-  function automatic bit empty_request(int bank, int row);
-    foreach (requests[k]) begin
-      if (requests[k].bank == bank && requests[k].row == row) begin
-        logic [31:0] bounds[$];
-        model.in_force(REG_WIDE_BOUNDS + requests[k].region, requests[k].edge_no, edge_count, bounds);
-        if (requests[k].mask == 8'd0 || model.bounds_status(requests[k].region, requests[k].index, bounds) != 1) begin
-          requests.delete(k);
-          return 1'b1;
-        end
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  always @(posedge clk) begin : request_monitor
-    int bank;
-    int row;
-    while (requests.size() > 0 && requests[0].edge_no < edge_count - REQUEST_AGE) begin
-      void'(requests.pop_front());
-    end
-    while (bank_monitor.unexplained_move(bank, row)) begin
-      if (!empty_request(bank, row)) begin
-        fail($sformatf("bank %0d: read row moved to %0d with no operation", bank, row));
-      end
-    end
-  end
-
-  // ==========================================================================
   // Core monitor
   // ==========================================================================
 
@@ -319,8 +266,6 @@ module geoduck_arf_tb;
         if (accepted[p]) begin
           model.accumulate(edge_count, p, int'(acc_index[p]), int'(acc_mode[p]), acc_mask[p], acc_addend[p],
                            rst_low_edges >= 1);
-          requests.push_back('{int'(acc_index[p]) % 4, int'(acc_index[p]) / 4, int'(acc_mode[p]),
-                                int'(acc_index[p]), acc_mask[p], edge_count});
           acc_total[p]++;
           progress_edge = edge_count;
           if (trace_on) acc_trace[p].push_back('{edge_count, int'(acc_index[p])});
@@ -2054,11 +1999,6 @@ module geoduck_arf_tb;
     endcase
 
     bench.stop_traffic();
-    begin
-      string census;
-      census = bank_monitor.census();
-      if (census != "") fail(census);
-    end
     $display("%0d clk cycles, %0d accumulates, %0d rows: %0d compared, %0d zero, %0d not comparable", edge_count,
              model.accumulates, row_total, model.rows_compared, model.rows_zero, model.rows_skipped);
     if (!failed) $display("BENCH PASS");

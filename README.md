@@ -59,21 +59,24 @@ Memory figures rest on typical-only views and are estimates.
 
 ## Status
 
-Release 1.3 is **signed off**, and it is the first release whose release
-runs pass. Its `make signoff` at `cd3f466` gives **SIGNOFF PASS** at both
-levels (S32, 27 checks passed; S33, 28 checks passed), `signoff run
---release` gives **SIGNOFF PASS** at both levels on the same build, flat
-timing passes in both modes at SS and FF, every own check passes, and
-`signoff/pending` holds no row.
+Release 1.3 is **signed off** by its normal runs: its `make signoff` at
+`cd3f466` gives **SIGNOFF PASS** at both levels (S32, 27 checks passed; S33,
+28 checks passed), flat timing passes in both modes at SS and FF, every own
+check passes, and `signoff/pending` holds no row. Its release-run pass is
+**withdrawn**: it rested on the top-level testbench reading the register
+files' pins from inside the design, which the sign-off bench rule forbids.
+Release 1.4 takes that reading out of the sign-off benches and checks the
+bank clock gate rule with the project's own `make check-gate-rules`.
 
 Open:
 
-- Bank control mutant 104 (`valid_b0` not reset) survives the top-level
-  testbench, since the top sends no operation while a bank is in reset. No
-  proof was run on it. The bank testbench catches it in the normal run.
+- The bank's release bar for control mutants: the top-level testbench alone
+  catches 13 of 20 against a bar of 14, as in releases 1.0 to 1.2. The
+  survivors are clock gate enable terms and one reset term that the top
+  masks (Geoduck-ARF Verification Notes, section 4).
 - The lane port, operand and copy gates and the return gate of each bank
-  are not checked by the top-level testbench, since no register file pin
-  shows them.
+  are not checked by `make check-gate-rules`, since no bank port or register
+  file pin shows them.
 - The bank's setup at SS fell from +53.0 ps (release 1.1) to +21.5 ps,
   traced to hold buffers on the `op_kind` stems (`runs/gate_rules.rst`,
   section 3). The fix is not built.
@@ -84,16 +87,18 @@ Open:
 
 Release 1.3 is test work on release 1.2's design. The specification's
 clocking section states when each of a bank's 36 clock gates opens. The
-register file models record their pins, and the top-level testbench checks
-the rule at those pins in all four banks and every run, on the RTL and on
-every netlist. The RTL, constraints, flow and limits are release 1.2's. The
-build of commit `cd3f466` is the release 1.3 build, and its verdicts are
-given in the following table.
+register file models recorded their pins, and the top-level testbench
+checked the rule at those pins in all four banks and every run. The RTL,
+constraints, flow and limits are release 1.2's. The build of commit
+`cd3f466` is the release 1.3 build, and its verdicts are given in the
+following table. The release-run verdicts rested on the testbench reading
+the register files' pins from inside the design, against the sign-off bench
+rule, and are withdrawn. The normal verdicts stand as run.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `arf_bank` | **SIGNOFF PASS** (S32) | **SIGNOFF PASS**, 28 checks; 19 of 20 control mutants by the top-level testbench against a bar of 14 |
-| `geoduck_arf` | **SIGNOFF PASS** (S33) | **SIGNOFF PASS**, 29 checks, `levels` included |
+| `arf_bank` | **SIGNOFF PASS** (S32) | SIGNOFF PASS as run, 28 checks, withdrawn; 19 of 20 control mutants by the top-level testbench through the register file pins |
+| `geoduck_arf` | **SIGNOFF PASS** (S33) | SIGNOFF PASS as run, 29 checks, `levels` included, withdrawn |
 
 `make handoff` on the same build: all 30 views built and checked in 319 s, HANDOFF PASS.
 
@@ -202,6 +207,7 @@ Other targets:
 | `make check-floorplan` | the placed designs against the floorplan and scan targets |
 | `make check-latency` | the writeback latency at the staging write, by an own simulation |
 | `make check-xprop`, `check-xprop-netlist` | the four-state reset simulation of the RTL and of the final netlists |
+| `make check-gate-rules`, `check-gate-rules-netlist` | the bank clock gate rule in the top-level testbench's runs, with probes bound into the banks and register files, on the RTL and on the final netlists |
 | `make check-scan` | a scan shift simulation through every chain of both final netlists |
 | `make flat-timing` | both levels timed flat with their SPEF (banks by `read_spef -path`), both modes, setup at SS, hold at SS and FF |
 | `make check-clock-slew` | the slew at every clock tree pin against the SDC's clock-path limit, every corner and mode |
@@ -223,7 +229,7 @@ result and may be a link to a cache folder.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `models/` | behavioral models of the three SRAM macros, and the package in which the register file models record their pins for the testbench |
+| `models/` | behavioral models of the three SRAM macros |
 | `tb/` | reference model and self-checking testbenches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow library (clock, ECO, scan, views) and per-level settings, floorplan, pins, power grid, clock and finish files |
@@ -231,4 +237,4 @@ result and may be a link to a cache folder.
 | `signoff/`, `designs/` | sign-off configuration, limits, pending items and bump feed points |
 | `doc/` | specification, interface specification, integration notes, design review, verification notes |
 | `runs/` | run table, run records, sign-off record |
-| `tests/` | own check benches and the bad inputs in `tests/cases/` |
+| `tests/` | own check benches, the bank clock gate probes and monitor in `tests/gate_rules/`, and the bad inputs in `tests/cases/` |
