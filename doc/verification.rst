@@ -137,52 +137,67 @@ which for the bank is the top-level testbench.
 4 Mutants and Coverage
 ======================
 
-The sign-off mutation check catches 28 of 30 mutants drawn over all modules
-and 20 of 20 in control logic, against bars of 26 and 14. The coverage check
-passes on the RTL with all runs together, and both checks run in CI.
+The sign-off mutation check of the top catches 28 of 30 mutants drawn over
+all modules and 19 of 20 in control logic, against bars of 26 and 14. The
+coverage check passes on the RTL with all runs together, at 100% of lines and
+branches in the bank, and both checks run in CI. The figures of this section
+come from CI at commit ``b520035`` and from the release runs on R39 and R40.
 
-The bank's own draw catches 29 of 30 and 20 of 20 with both testbenches
-(bars 26 and 14). With the top-level testbench alone, which is what counts at
-a release, it catches 29 of 30 and 19 of 20. Before the checks of section 2
-the top-level testbench caught 13 of 20. The seven mutants that it then
-missed, and what catches each now, are given in the following table, with
-the first failing line of each mutant's run in the bank's release run on
-run R37.
+The bank's own draw catches 29 of 30 and 16 of 20 with both testbenches.
+With the top-level testbench alone, which is what counts at a release, it
+catches 29 of 30 and 13 of 20, one short of the control bar of 14. In
+release 1.3 the top-level testbench caught 19 of 20 by reading the register
+files' pins from inside the design. That reading broke the sign-off bench
+rule and was taken out, and the figure returned to release 1.2's.
+
+Every survivor was run against the unmutated design on 44 runs of the
+top-level testbench (the twelve runs of sign-off, the four reset and random
+runs from random start states with seeds 2 to 6, and all twelve from a
+random start with seed 7), with every top output traced in every cycle. No
+top output differed for any bank survivor. The survivors of the bank's draw
+are given in the following table, with the reason that no test at the top's
+ports reaches them.
 
 === ================================================ ===================================================
-#   Mutant                                           Failing line
+#   Mutant                                           What it changes
 === ================================================ ===================================================
-91  reset term of the write-stage gate enable        ``bank 0 lane 0: in reset the wide write row is
-    stuck at 0                                       127, not 0, the read row two edges before``
-97  the control block's reset inverted               ``bank 0 lane 0: write data changed with no write``
-99  reset term of the read-stage gate enable         ``bank 0 lane 0: in reset the wide write row is
-    inverted                                         127, not 0, the read row two edges before``
-104 ``valid_b0`` not reset                           not caught by the top-level testbench (below)
-105 reset term of the write-stage gate enable        ``bank 3: write row moved from 56 to 58 with no
-    stuck at 1                                       write``
-106 ``op_valid`` term of the port gate enable        ``bank 0: read row moved to 0 with no operation``
+91  reset term of the write-stage gate enable        the write stage's row and region registers keep
+    stuck at 0                                       stale values through reset; they are used only
+                                                     with the write-stage valid bits, which reset clears
+97  the control block's reset term inverted in the   every gate of the bank opens in every cycle out of
+    gate enables and load enables                    reset and none in reset; the extra loads are used
+                                                     only with a valid, and the bank's ``ret_data``
+                                                     changes while ``ret_valid`` is 0
+99  reset term of the read-stage gate enable         the read stage's selects and rows load in idle
+    inverted                                         cycles and not in reset; they are used only after a
+                                                     valid, when the gate opens in both designs
+104 ``valid_b0`` not reset                           the top sends no operation while a bank is in
+                                                     reset, so ``valid_b0`` is 0 in both designs
+105 reset term of the write-stage gate enable        as 91, with the gate open in every cycle
     stuck at 1
-109 the control block's reset stuck at 1 in the      ``bank 0: write row moved from 127 to 0 with no
-    gate enables                                     write``
+106 ``op_valid`` term of the port gate enable        the port registers load in every cycle; they are
+    stuck at 1                                       used only with ``valid_b0``
+109 the control block's reset term stuck at 1        as 97, with every gate open in every cycle
+3   a lane port gate's test enable stuck at 1        the lane's addend register loads in every cycle;
+    (all modules)                                    it is read only at the edge at which both designs
+                                                     load it
 === ================================================ ===================================================
 
-Mutant 104 leaves ``valid_b0`` unreset, so that it takes ``op_valid`` during
-the bank's reset. The top stops sending operations before the bank's reset
-asserts and sends none until the bank has left it, so ``op_valid`` is 0 in
-every reset cycle and ``valid_b0`` is 0 in both designs. No test through the
-top's ports reaches it, and no proof was run on it. The bank testbench, which
-presents operations during reset, catches it.
+Mutants 97 and 109 break the rule that a bank's ``ret_data`` holds its value
+between reads, which the bank testbench checks at the bank's own ports. The
+top uses ``ret_data`` only with ``ret_valid``, so its ports never show it. The
+bank testbench also catches 104, which presents operations during reset.
+With the mutated bank of sign-off's draw in place of the RTL bank, ``make
+check-gate-rules`` (section 2) fails all twelve runs for each of 91, 97, 99,
+105, 106 and 109, and passes with 104 and 3. That counts toward no sign-off
+figure. The sign-off command's analysis for setting a survivor aside ran to
+its end on each of the eight, in at most 1.2 s, with the line ``Output 0 of
+miter "spread" was asserted`` in each log, and set none aside. Its output
+shows no failure or time-out, so each stays a survivor.
 
-The bank draw's one survivor in all modules (3) holds a lane port gate's test
-enable at 1, so that the lane's addend register loads every cycle. That
-register drives no register file pin, and its contents are used only behind
-the operand gate.
-
-Two mutants of the top-level draw survive. Neither changes an output in a way
+Three mutants of the top's draw survive. None changes an output in a way
 that the interface specification defines, so no test at the ports can catch
-them. They are listed in the following table with the reason. Mutant 96, a
-bank's write-stage gate enable stuck at 1, survived release 1.2 and is now
-caught by the write row check of section 2.
+them. They are listed in the following table with the reason.
 
 === ========================================== =====================================================
 #   Mutant                                     Why no port-level test can see it
@@ -195,6 +210,8 @@ caught by the write row check of section 2.
     clock-gate enable stuck at 0               reset instead of loading stale staging data. It
                                                differs only while ``wbrow_valid`` is 0, where the
                                                specification leaves it undefined.
+96  a bank's write-stage gate enable stuck     as the bank's 105, in one bank
+    at 1
 === ========================================== =====================================================
 
 5 Writeback Latency

@@ -91,6 +91,8 @@ R35  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1
 R36  geoduck_arf  6_final       +10.0    0        +3.8      0         0     64.9      outline_recovery.rst (S31)
 R37  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1      gate_rules.rst (S32)
 R38  geoduck_arf  6_final       +10.0    0        +3.8      0         0     64.9      gate_rules.rst (S33)
+R39  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1      port_benches.rst (S34)
+R40  geoduck_arf  6_final       +10.0    0        +3.8      0         0     64.9      port_benches.rst (S35)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -146,7 +148,9 @@ the next run; its timing is that of its clock step. R35 and R36 are the
 bank and the top of ``make signoff`` at ``b40b702`` from a fresh clone with
 an empty build folder, uninterrupted: the release 1.2 build. R37 and R38 are
 those of ``make signoff`` at ``cd3f466``, the release 1.3 build, with the
-same RTL, constraints and flow; their final DEFs equal R35's and R36's.
+same RTL, constraints and flow; their final DEFs equal R35's and R36's. R39
+and R40 are those of ``make signoff`` at ``b520035``, the release 1.4 build,
+again with the same RTL, constraints and flow and the same final DEFs.
 
 2 Records
 =========
@@ -209,6 +213,10 @@ Record                           Subject
                                  top-level testbench, the control mutants
                                  before and after, the trace of the bank's
                                  setup loss, runs R37, R38, S32 and S33
+``port_benches.rst``             release 1.4: the sign-off benches at the ports
+                                 alone, the gate rules as an own check, the
+                                 survivors traced at every top output, runs
+                                 R39, R40, S34 and S35
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the

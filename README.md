@@ -12,76 +12,102 @@ bounds, the rounding mode, the fixed-point scale and the clear commands.
 
 <img src="runs/geoduck_arf.routed.png" width="420" alt="Top level, routed">
 
-The routed top level (run R38, the release 1.3 build, whose layout equals
+The routed top level (run R40, the release 1.4 build, whose layout equals
 release 1.2's R36): the four banks as hardened blocks in the corners, the
 band across the middle with the accumulate ports on the west edge, the two
 staging buffers at its east end, and the APB, clock and scan pins in the
 north channel. The picture was drawn from R36. The routed bank (run R35, the
-same as R37) is in `runs/arf_bank.routed.png`.
+same as R39) is in `runs/arf_bank.routed.png`.
 
-The targets against the measured results of the release 1.3 build are
+The targets against the measured results of the release 1.4 build are
 given in the following table, with release 1.1 beside them. They come
-from one uninterrupted `make signoff` at commit `cd3f466`, started from a
-fresh clone with an empty build folder (runs R37, R38, S32 and S33, record
-in `runs/gate_rules.rst`). Its final layouts are byte for byte those of
-release 1.2 (`make signoff` at `b40b702`, runs R35, R36, S30 and S31), and
-every figure below equals release 1.2's. Release 1.1's figures come from
+from one uninterrupted `make signoff` at commit `b520035`, started from a
+fresh clone with an empty build folder (runs R39, R40, S34 and S35, record
+in `runs/port_benches.rst`). Its final layouts are byte for byte those of
+release 1.2 (`make signoff` at `b40b702`, runs R35, R36, S30 and S31) and
+release 1.3 (R37, R38), and every layout figure below equals release 1.2's. Release 1.1's figures come from
 `make signoff` at `b2afbe3` (R30, R31, S27, S28).
 
-| Target | Limit | Release 1.3 (R37, R38), equal to release 1.2 | Release 1.1 (R30, R31) | Run |
+| Target | Limit | Release 1.4 (R39, R40), equal to release 1.2 | Release 1.1 (R30, R31) | Run |
 |---|---|---|---|---|
-| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +21.5 ps, TNS 0; TT +140.2 ps, FF +203.6 ps | +53.0 ps | S32 |
-| Hold, bank, extracted | slack >= 0 | +10.9 ps at FF; +10.4 ps at SS | +6.8 ps at FF | S32 |
-| Setup at SS, top, extracted | slack >= 0 | +10.0 ps, TNS 0; TT +160.2 ps, FF +232.7 ps; shift +836.5 ps | +15.6 ps | S33 |
-| Hold, top, extracted | slack >= 0 | +3.8 ps at worst (shift, FF); functional +14.6 ps at SS, +8.9 ps at FF | +5.4 ps | S33 |
-| Port skew at port registers, SS | at most 50 ps | bank 23.4 ps, top 22.0 ps | 31.8, 18.2 ps | S32, S33 |
+| Setup at SS, bank, extracted | slack >= 0 at 1.000 ns | +21.5 ps, TNS 0; TT +140.2 ps, FF +203.6 ps | +53.0 ps | S34 |
+| Hold, bank, extracted | slack >= 0 | +10.9 ps at FF; +10.4 ps at SS | +6.8 ps at FF | S34 |
+| Setup at SS, top, extracted | slack >= 0 | +10.0 ps, TNS 0; TT +160.2 ps, FF +232.7 ps; shift +836.5 ps | +15.6 ps | S35 |
+| Hold, top, extracted | slack >= 0 | +3.8 ps at worst (shift, FF); functional +14.6 ps at SS, +8.9 ps at FF | +5.4 ps | S35 |
+| Port skew at port registers, SS | at most 50 ps | bank 23.4 ps, top 22.0 ps | 31.8, 18.2 ps | S34, S35 |
 | Flat timing across both levels | slack >= 0 | setup at SS +8.3 ps (+8.3 ps into the banks); hold at SS +20.0 ps, at FF +6.2 ps; shift setup +836.5 ps, hold at SS +12.9 ps, at FF +5.1 ps | setup +10.7 ps, hold at FF +6.8 ps, shift hold at FF +6.5 ps | `make flat-timing` |
-| Accumulates, chain adds, writeback rows per 1,000 cycles | 2,000, 1,000, 500 | 2,000, 1,000, 500 | the same | bench, S32 and S33 |
+| Accumulates, chain adds, writeback rows per 1,000 cycles | 2,000, 1,000, 500 | 2,000, 1,000, 500 | the same | bench, S34 and S35 |
 | Writeback latency to the staging write, farthest bank | at most 8 cycles | 8 | 8 | `make check-latency` |
 | SLVT share of cells | at most 32% | bank 26.60%, top 9.05%, whole 21.00% | bank 26.89%, top 9.15%, whole 21.19% | `make check-vt-share` |
 | Bank utilization | 52% within half a point | 52.14% | 50.48% (miss) | `make check-utilization` |
 | Plain channel between banks | at most 12 um | 9.81 um | 9.81 um | `make check-utilization` |
-| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,511 um2 (144.72 x 72.63 um) and 76,505 um2 (301.44 x 253.80 um, 1.19:1) | 10,825 and 78,698 um2 | S32, S33 |
-| Static IR drop, bank share 0.75%, top share 2.25% | per rail | bank 0.496% VDD, 0.485% VSS; top 1.297% VDD, 1.587% VSS | bank 0.476/0.485%, top 1.661/1.601% | S32, S33 |
+| Die area | bank at most 10,900 um2, top at most 79,000 um2 | 10,511 um2 (144.72 x 72.63 um) and 76,505 um2 (301.44 x 253.80 um, 1.19:1) | 10,825 and 78,698 um2 | S34, S35 |
+| Static IR drop, bank share 0.75%, top share 2.25% | per rail | bank 0.496% VDD, 0.485% VSS; top 1.297% VDD, 1.587% VSS | bank 0.476/0.485%, top 1.661/1.601% | S34, S35 |
 | Clock slew at every tree pin, SDC limit | 60 ps | bank 57.3 ps, top 53.1 ps at SS | bank 52.5 ps, top 51.0 ps | `make check-clock-slew` |
-| Transition at bank input pins | at most 100 ps | 90.2 ps at SS | 95.7 ps | S33 |
-| Earliest register-launched arrival at the bank's `op_*` and `rst_n`, FF, both modes | at least the 30 ps budget | 33.5 ps routed; 32.3 ps at the clock step of R36 (not rerun on R38) | 31.5 and 31.9 ps | `make report-bank-inputs-cts`, `report-bank-inputs` |
+| Transition at bank input pins | at most 100 ps | 90.2 ps at SS | 95.7 ps | S35 |
+| Earliest register-launched arrival at the bank's `op_*` and `rst_n`, FF, both modes | at least the 30 ps budget | 33.5 ps routed; 32.3 ps at the clock step of R36 (not rerun on R40) | 31.5 and 31.9 ps | `make report-bank-inputs-cts`, `report-bank-inputs` |
 | Idle power over full load | at most 15% | 10.73% (5.754 of 53.625 mW, standard cells) | 10.57% (5.669 of 53.618 mW) | `make check-idle-power` |
-| DRC, LVS, router markers | no class of error beyond a stock block's | DRC passed at both levels (markers only in the 14 and 17 rules that stock blocks break too, not judged), LVS passed, router 0 | DRC and LVS passed, router 0 | S32, S33 |
+| DRC, LVS, router markers | no class of error beyond a stock block's | DRC passed at both levels (markers only in the 14 and 17 rules that stock blocks break too, not judged), LVS passed, router 0 | DRC and LVS passed, router 0 | S34, S35 |
 | Scan shift through every chain | every chain | 24 of 24 chains | 24 of 24 | `make check-scan` |
 | No control output unknown after reset | every output known | passed on the RTL and the final netlists | passed | `make check-xprop`, `check-xprop-netlist` |
+| Bank clock gate rule of the specification, section 9 | every rule, all 64 register files, in every run | passed on the RTL and the final netlists, 12 of 12 runs each | not checked | `make check-gate-rules`, `check-gate-rules-netlist` |
 | Hold buffers, whole design | at most 8,000 | **6,066**: each bank 868 (708 on `op_*` and `rst_n`, 39 on scan links), top 2,594 (2,308 on the accumulate inputs, 100 on scan links) | 5,159 | `make report-hold-buffers` |
-| Standard-cell area, placed cells | reported | bank 2,320.2 um2, 15,934 cells; top 3,948.1 um2, 29,875 cells; whole 93,611 cells | bank 2,304.6 um2, 15,728; top 3,931.9 um2, 29,784; whole 92,696 | S32, S33, `make check-vt-share` |
-| `make signoff` wall time | reported | 2 h 57 min (10,592 s; release 1.2: 3 h 40 min) | 3 h 20 min | run log of R37 and R38 |
-| Bank control mutants caught by the top-level testbench (release bar) | at least 14 of 20 | 19 of 20 (release 1.2: 13) | 13 of 20 | `signoff run --release` on R37 |
+| Standard-cell area, placed cells | reported | bank 2,320.2 um2, 15,934 cells; top 3,948.1 um2, 29,875 cells; whole 93,611 cells | bank 2,304.6 um2, 15,728; top 3,931.9 um2, 29,784; whole 92,696 | S34, S35, `make check-vt-share` |
+| `make signoff` wall time | reported | 3 h 19 min (11,938 s, with the netlist gate rule check; release 1.3: 2 h 57 min) | 3 h 20 min | run log of R39 and R40 |
+| Bank control mutants caught by the top-level testbench (release bar) | at least 14 of 20 | **13 of 20** (miss; release 1.3's 19 read the register file pins from inside the design and is withdrawn) | 13 of 20 | `signoff run --release` on R39 |
 
 Memory figures rest on typical-only views and are estimates.
 
 ## Status
 
-Release 1.3 is **signed off** by its normal runs: its `make signoff` at
-`cd3f466` gives **SIGNOFF PASS** at both levels (S32, 27 checks passed; S33,
-28 checks passed), flat timing passes in both modes at SS and FF, every own
-check passes, and `signoff/pending` holds no row. Its release-run pass is
-**withdrawn**: it rested on the top-level testbench reading the register
-files' pins from inside the design, which the sign-off bench rule forbids.
-Release 1.4 takes that reading out of the sign-off benches and checks the
-bank clock gate rule with the project's own `make check-gate-rules`.
+Release 1.4 is **signed off** by its normal runs. Its `make signoff` at
+`b520035` gives **SIGNOFF PASS** at both levels (S34, 27 checks passed;
+S35, 28 checks passed), flat timing passes in both modes at SS and FF, every
+own check passes, `make check-gate-rules` included, and `signoff/pending`
+holds no row. Its release runs do not pass: the bank's fails the control
+mutant bar alone (13 of 20 by the top-level testbench against 14), and the
+top's fails `levels` alone, which reads the bank's release report. Release
+1.3's release-run pass is **withdrawn**: it rested on the top-level
+testbench reading the register files' pins from inside the design, which the
+sign-off bench rule forbids.
 
 Open:
 
-- The bank's release bar for control mutants: the top-level testbench alone
-  catches 13 of 20 against a bar of 14, as in releases 1.0 to 1.2. The
-  survivors are clock gate enable terms and one reset term that the top
-  masks (Geoduck-ARF Verification Notes, section 4).
+- The bank's release bar for control mutants, 13 of 20 against 14, as in
+  releases 1.0 to 1.2. The seven survivors were traced at every top output
+  on 44 runs and change none (Geoduck-ARF Verification Notes, section 4). The
+  miss is listed here and not in `signoff/pending`, because the normal run's
+  mutant check passes and a pending row under which nothing fails must be
+  removed.
 - The lane port, operand and copy gates and the return gate of each bank
   are not checked by `make check-gate-rules`, since no bank port or register
   file pin shows them.
 - The bank's setup at SS fell from +53.0 ps (release 1.1) to +21.5 ps,
   traced to hold buffers on the `op_kind` stems (`runs/gate_rules.rst`,
   section 3). The fix is not built.
-- Not run: a congestion picture of release 1.2's two core options, the
-  layout without the top's clock port rule, and E4's routed check.
+- Not run: a proof on bank mutant 104, a congestion picture of release 1.2's
+  two core options, the layout without the top's clock port rule, and E4's
+  routed check.
+
+## Release 1.4
+
+Release 1.4 is test work on release 1.2's design. The sign-off testbenches
+observe the design at its ports alone: the register file models are plain
+behavioural models again, and the top-level testbench is release 1.2's. The
+bank clock gate rule of the Geoduck-ARF Specification, section 9, is checked
+by the project's own `make check-gate-rules`, which binds probes into the
+banks and register files, on the RTL in CI and on the final netlists in
+`make signoff`. The RTL, constraints, flow and limits are release 1.2's. The
+build of commit `b520035` is the release 1.4 build (runs R39, R40, S34 and
+S35, record in `runs/port_benches.rst`), and its verdicts are given in the
+following table.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `arf_bank` | **SIGNOFF PASS** (S34, 27 checks) | SIGNOFF FAIL on the control mutants alone, 13 of 20 by the top-level testbench against a bar of 14 |
+| `geoduck_arf` | **SIGNOFF PASS** (S35, 28 checks) | SIGNOFF FAIL on `levels` alone, which reads the bank's release report; its own mutant bars pass (28 of 30, 19 of 20) |
+
+`make handoff` on the same build: all 30 views built and checked in 305 s, HANDOFF PASS.
 
 ## Release 1.3
 
@@ -185,8 +211,8 @@ Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
 (`$FLOW_HOME`), and the sign-off command `signoff`, which is the project's
 sign-off. The platform is read in place and nothing of it is copied.
 
-Test command (what `.ci/run` calls; 11 minutes from a clean clone at
-commit `cd3f466` with `NUM_CORES=4` in the environment and an empty
+Test command (what `.ci/run` calls; 14 minutes from a clean clone at
+commit `b520035` with `NUM_CORES=4` in the environment and an empty
 `HOME`, beside a full run):
 
     make ci
@@ -194,7 +220,7 @@ commit `cd3f466` with `NUM_CORES=4` in the environment and an empty
 The flow runs the bank with 8 threads and the top with 10, the counts that
 the recorded runs used, since a run repeats its layout exactly only at the
 same count; `NUM_CORES=N` on the command line sets both. A full
-`make signoff` took 2 h 57 min here at `cd3f466`, against 3 h 40 min at
+`make signoff` took 3 h 19 min here at `b520035`, 2 h 57 min at `cd3f466`, 3 h 40 min at
 `b40b702`, 3 h 20 min at `b2afbe3` and 4 h 35 min at `1f2defd`.
 
 Other targets:
