@@ -50,8 +50,44 @@ TOP_SDC  = $(wildcard constraints/geoduck_arf.*.sdc)
 
 FLOORPLAN_LIB = flow/lib/scan_insert.tcl flow/lib/floorplan.tcl flow/lib/tapcell.tcl
 PLACE_LIB     = flow/lib/scan_stitch.tcl flow/lib/repair_place.tcl
-REPORT_LIB    = flow/lib/report_place.tcl
 CLOCK_LIB     = flow/lib/clock_prepare.tcl flow/lib/clock_tree.tcl flow/lib/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
+# Clock gate Liberty copies
+# ----------------------------------------------------------------------------
+
+# A setting of a level's flow, as ORFS expands it
+orfs_value = $(shell $(call ORFS,$(1)) $(addprefix print-,$(2)) | sed -n 's/^[A-Z_]*: //p')
+
+NLDM_slow    = WC_NLDM_LIB_FILES
+NLDM_typical = TC_NLDM_LIB_FILES
+NLDM_fast    = BC_NLDM_LIB_FILES
+
+# The standard-cell libraries of a corner, with clock gate copies in place of
+# the stock sequential libraries. With test_mode held high by case analysis,
+# OpenSTA disables the stock gates' only CLK to GCLK rise arc, so every
+# register behind a gate would drop out of the shift sessions. Functional
+# sessions read the same copies, because with a logic enable the timer
+# already keeps every arc of the gate. Both levels use the platform libraries.
+LIBERTY_DIR = build/liberty
+
+define clock_gate_liberty
+$(LIBERTY_DIR)/$(1)/libraries.txt: scripts/clock_gate_liberty.tcl FORCE
+	@mkdir -p $$(@D)
+	tclsh scripts/clock_gate_liberty.tcl $$(@D) $$(call orfs_value,geoduck_arf,$(NLDM_$(1)))
+endef
+
+$(foreach corner,slow typical fast,$(eval $(call clock_gate_liberty,$(corner))))
+
+cell_libs = $(strip $(file < $(LIBERTY_DIR)/$(1)/libraries.txt))
+
+# A level's libraries of one corner. The top reads the bank by its timing
+# view of the same corner.
+level_libs = $(call cell_libs,$(2)) $(call orfs_value,$(1),MACRO_LIBS) $(if $(filter geoduck_arf,$(1)),$(BANK_VIEWS)/arf_bank_$(2).lib)
+
+# The placed reports time both modes on the slow copies
+REPORT_SCRIPT = flow/lib/report_place.tcl
+REPORT_LIB    = $(REPORT_SCRIPT) scripts/clock_gate_liberty.tcl $(LIBERTY_DIR)/slow/libraries.txt
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -166,7 +202,7 @@ $(call STAMP,$(1))/finish.done: $(call STAMP,$(1))/finish.key $(call STAMP,$(1))
 	$(TIMED) $$@.seconds $(call ORFS,$(1)) do-finish do-gds
 	@touch $$@
 
-$(call STAMP,$(1))/report.key: $(call STAMP,$(1))/place.key FORCE
+$(call STAMP,$(1))/report.key: $(call STAMP,$(1))/place.key $(REPORT_LIB) FORCE
 	@$(KEY) $$@ Reports flow/$(1)/config.mk $$< $(REPORT_LIB) $(3)
 
 $(call STAMP,$(1))/report.done: $(call STAMP,$(1))/report.func.done $(call STAMP,$(1))/report.shift.done
@@ -182,8 +218,9 @@ define report_rules
 $(call STAMP,$(1))/report.$(2).done: $(call STAMP,$(1))/report.key $(call STAMP,$(1))/place.done
 	@echo "== $(1): placed reports, $(2)"
 	@mkdir -p $(call CHECKS,$(1))
-	$(TIMED) $$@.seconds $(call ORFS,$(1)) run RUN_SCRIPT=$(REPORT_LIB) \
+	$(TIMED) $$@.seconds $(call ORFS,$(1)) run RUN_SCRIPT=$(REPORT_SCRIPT) \
 	  RUN_LOG_NAME_STEM=3_report_$(2) REPORT_MODE=$(2) REPORT_SDC=constraints/$(1).$(2).sdc \
+	  REPORT_LIB_FILES="$$(call level_libs,$(1),slow)" \
 	  REPORT_DIR=$(call CHECKS,$(1)) REPORT_ODB=$(call RESULTS,$(1))/3_place.odb \
 	  > $(call CHECKS,$(1))/session.$(2).log 2>&1
 	@touch $$@
@@ -285,20 +322,22 @@ ci-flow: $(call STAMP,arf_bank)/report.done
 	$(call ORFS,arf_bank) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
 	  CHECK_ODB=$(call RESULTS,arf_bank)/3_place.odb CHECK_LEVEL=arf_bank
 
-# The gate must fail on a constraint that matches nothing
-ci-flow-bad: $(call STAMP,arf_bank)/place.done
+# The gate must fail on a constraint that matches nothing, and on a shift
+# mode input without a delay
+ci-flow-bad: $(call STAMP,arf_bank)/place.done $(LIBERTY_DIR)/slow/libraries.txt
 	@rm -rf build/ci_bad && mkdir -p build/ci_bad
 	for mode in func shift; do \
-	  sdc=constraints/arf_bank.$$mode.sdc; \
-	  [ $$mode = func ] && sdc=tests/cases/ci_bad/unmatched.sdc; \
-	  $(call ORFS,arf_bank) run RUN_SCRIPT=$(REPORT_LIB) RUN_LOG_NAME_STEM=3_report_bad_$$mode \
+	  sdc=tests/cases/ci_bad/unmatched.sdc; \
+	  [ $$mode = shift ] && sdc=tests/cases/ci_bad/unconstrained.sdc; \
+	  $(call ORFS,arf_bank) run RUN_SCRIPT=$(REPORT_SCRIPT) RUN_LOG_NAME_STEM=3_report_bad_$$mode \
 	    REPORT_MODE=$$mode REPORT_SDC=$$sdc REPORT_DIR=build/ci_bad \
+	    REPORT_LIB_FILES="$(call level_libs,arf_bank,slow)" \
 	    REPORT_ODB=$(call RESULTS,arf_bank)/3_place.odb > build/ci_bad/session.$$mode.log 2>&1 || exit 1; \
 	done
 	! tclsh flow/lib/ci_reports.tcl build/ci_bad > build/ci_bad/gate.log
 	while read -r line; do grep -qF "$$line" build/ci_bad/gate.log || { echo "missing: $$line"; exit 1; }; done \
 	  < tests/cases/ci_bad/expected.txt
-	@echo "the ci gate failed on the unmatched constraint, as expected"
+	@echo "the ci gate failed on the unmatched constraint and on the free shift input, as expected"
 
 check-floorplan: $(call STAMP,arf_bank)/report.done $(call STAMP,geoduck_arf)/report.done
 	for level in arf_bank geoduck_arf; do \
@@ -396,31 +435,6 @@ check-xprop-bad:
 FLAT_DIR    = build/flat_timing
 STA_SESSION = sta -no_init -no_splash -threads 2 -exit
 
-# A setting of a level's flow, as ORFS expands it
-orfs_value = $(shell $(call ORFS,$(1)) $(addprefix print-,$(2)) | sed -n 's/^[A-Z_]*: //p')
-
-NLDM_slow    = WC_NLDM_LIB_FILES
-NLDM_typical = TC_NLDM_LIB_FILES
-NLDM_fast    = BC_NLDM_LIB_FILES
-
-# The standard-cell libraries of a corner, with clock gate copies in place of
-# the stock sequential libraries. With test_mode held high by case analysis,
-# OpenSTA disables the stock gates' only CLK to GCLK rise arc, so every
-# register behind a gate would drop out of the shift sessions. Functional
-# sessions read the same copies, because with a logic enable the timer
-# already keeps every arc of the gate. Both levels use the platform libraries.
-LIBERTY_DIR = build/liberty
-
-define clock_gate_liberty
-$(LIBERTY_DIR)/$(1)/libraries.txt: scripts/clock_gate_liberty.tcl FORCE
-	@mkdir -p $$(@D)
-	tclsh scripts/clock_gate_liberty.tcl $$(@D) $$(call orfs_value,geoduck_arf,$(NLDM_$(1)))
-endef
-
-$(foreach corner,slow typical fast,$(eval $(call clock_gate_liberty,$(corner))))
-
-cell_libs = $(strip $(file < $(LIBERTY_DIR)/$(1)/libraries.txt))
-
 # The final netlist and SPEF of a level. Where the flow wrote no SPEF, one is
 # extracted here from the final database.
 define final_views
@@ -510,9 +524,6 @@ SLEW_SESSIONS ?= func.slow func.typical func.fast shift.slow shift.typical shift
 SLEW_SDC_DIR  ?= constraints
 SLEW_REPORT   ?= $(FLAT_DIR)/clock_slew
 
-# The top reads the bank by its timing view of the same corner
-slew_libs = $(call cell_libs,$(2)) $(call orfs_value,$(1),MACRO_LIBS) $(if $(filter geoduck_arf,$(1)),$(BANK_VIEWS)/arf_bank_$(2).lib)
-
 # One session a level, mode and corner: $(1) level, $(2) mode, $(3) corner
 define slew_session
 $(SLEW_REPORT)/$(1).$(2).$(3)/status: $$(call extracted_spef,$(CLOCK_SLEW_NO_SPEF),$(1)) \
@@ -520,7 +531,7 @@ $(SLEW_REPORT)/$(1).$(2).$(3)/status: $$(call extracted_spef,$(CLOCK_SLEW_NO_SPE
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@echo "== clock slew, $(1), $(2), $(3)"
 	@SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_REPORT_DIR=$$(@D) SLEW_SDC=$(SLEW_SDC_DIR)/$(1).$(2).sdc \
-	  SLEW_NETLIST=$$(FINAL_NETLIST_$(1)) SLEW_SPEF=$$(FINAL_SPEF_$(1)) SLEW_LIB_FILES="$$(call slew_libs,$(1),$(3))" \
+	  SLEW_NETLIST=$$(FINAL_NETLIST_$(1)) SLEW_SPEF=$$(FINAL_SPEF_$(1)) SLEW_LIB_FILES="$$(call level_libs,$(1),$(3))" \
 	  $(TIMED) $$(@D)/seconds $(STA_SESSION) scripts/check_clock_slew.tcl > $$(@D)/session.log 2>&1 \
 	  && echo 0 > $$@ || echo $$$$? > $$@
 endef
@@ -609,7 +620,7 @@ $(SCAN_LINKS_REPORT)/$(1).$(2)/status: $$(call extracted_spef,,$(1)) $(LIBERTY_D
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@echo "== scan links, $(1), $(2)"
 	@LINKS_ODB=$$(FINAL_ODB_$(1)) LINKS_SPEF=$$(FINAL_SPEF_$(1)) LINKS_SDC=constraints/$(1).$(2).sdc \
-	  LINKS_LIB_FILES="$$(call slew_libs,$(1),fast)" LINKS_REPORT=$$(@D)/links.txt \
+	  LINKS_LIB_FILES="$$(call level_libs,$(1),fast)" LINKS_REPORT=$$(@D)/links.txt \
 	  $(TIMED) $$(@D)/seconds $(OPENROAD_SESSION) scripts/report_scan_links.tcl > $$(@D)/session.log 2>&1 \
 	  && echo 0 > $$@ || echo $$$$? > $$@
 endef
@@ -691,7 +702,7 @@ $(CTS_VIEWS)/geoduck_arf.spef: $(call RESULTS,geoduck_arf)/4_cts.odb scripts/est
   $(LIBERTY_DIR)/fast/libraries.txt
 	@mkdir -p $(@D)
 	ESTIMATE_ODB=$< ESTIMATE_SDC=$(call RESULTS,geoduck_arf)/4_cts.sdc \
-	  ESTIMATE_LIB_FILES="$(call slew_libs,geoduck_arf,fast)" \
+	  ESTIMATE_LIB_FILES="$(call level_libs,geoduck_arf,fast)" \
 	  ESTIMATE_RC=$(or $(call orfs_value,geoduck_arf,LAYER_PARASITICS_FILE),$(call orfs_value,geoduck_arf,PLATFORM_DIR)/setRC.tcl) \
 	  ESTIMATE_CLOCK_SCRIPTS="$(call orfs_value,geoduck_arf,PRE_CTS_TCL) $(call orfs_value,geoduck_arf,POST_CTS_TCL)" \
 	  ESTIMATE_NETLIST=$(@D)/geoduck_arf.v ESTIMATE_SPEF=$@.partial \

@@ -2,12 +2,13 @@
 # ci_reports.tcl : gate on the placed-design reports of one level
 # ============================================================================
 
-# Fails on an unconstrained endpoint or any other check_setup finding, a
-# constraint that matches nothing, an illegal placement, an unconnected
-# supply, or a report that is missing or incomplete. In shift mode OpenSTA
-# passes no clock edge through a clock gate whose test enable is held at 1,
-# so the registers behind the gates show as unconstrained there. Sign-off
-# times them, and check_setup is judged in functional mode only.
+# Fails on any line of OpenSTA's check_setup report in either mode (an
+# unconstrained endpoint, an unclocked register, an input without a delay,
+# a loop), a warning while the constraints are read (such as a constraint
+# that matches nothing), an illegal placement, an unconnected supply, or a
+# report that is missing or incomplete. The report sessions time both modes
+# on the clock gate Liberty copies, so that the registers behind the gates
+# stay clocked while test_mode holds the gates open.
 
 set checks_dir [lindex $argv 0]
 set failures {}
@@ -42,15 +43,10 @@ foreach mode {func shift} {
     lappend failures "$mode: constraints were not read"
   }
 
-  set setup [read_report check_setup.$mode.rpt]
-  if {$mode eq "func"} {
-    foreach line [split $setup "\n"] {
-      if {[string trim $line] ne ""} {
-        lappend failures "$mode: check_setup: $line"
-      }
+  foreach line [split [read_report check_setup.$mode.rpt] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend failures "$mode: check_setup: $line"
     }
-  } elseif {[regexp {There are (\d+) unconstrained endpoints} $setup -> count]} {
-    puts "note shift: $count endpoints behind clock gates held open by test_mode are untimed here"
   }
 }
 

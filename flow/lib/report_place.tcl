@@ -14,7 +14,10 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 
 source $::env(PLATFORM_TCL)
-foreach lib $::env(SLOW_LIB_FILES) {
+
+# The clock gate copies keep the registers behind a gate clocked when
+# test_mode holds it open in shift mode
+foreach lib $::env(REPORT_LIB_FILES) {
   read_liberty $lib
 }
 read_db $odb_file
