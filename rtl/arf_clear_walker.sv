@@ -12,6 +12,7 @@ module arf_clear_walker (
   input  logic       clear_region,
   output logic       clear_accept,
   output logic       clear_busy,
+  output logic       accept_stop,
 
   // Region bounds
   input  logic [8:0] wide_lower,
@@ -22,6 +23,8 @@ module arf_clear_walker (
   // Accumulate buffers
   input  logic [1:0] port0_held,
   input  logic [1:0] port1_held,
+  input  logic       port0_push,
+  input  logic       port1_push,
   input  logic       port0_pop,
   input  logic       port1_pop,
 
@@ -40,6 +43,8 @@ module arf_clear_walker (
   logic [1:0] hold1;
   logic       start_drain;
   logic       start_walk;
+  logic       draining_next;
+  logic       walking_next;
   logic       final_row;
   logic [8:0] lower;
   logic [8:0] upper;
@@ -56,8 +61,9 @@ module arf_clear_walker (
 
   // A request is taken once. It must be seen low after its accept before a
   // new one starts, because it stays high for a cycle after the accept.
-  assign start_drain = clear_request & armed & !draining & !walking;
-  assign start_walk  = draining & (hold0 == 2'd0) & (hold1 == 2'd0);
+  assign start_drain   = clear_request & armed & !draining & !walking;
+  assign start_walk    = draining & (hold0 == 2'd0) & (hold1 == 2'd0);
+  assign draining_next = start_drain | (draining & !start_walk);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,7 +72,7 @@ module arf_clear_walker (
       accept_q <= 1'b0;
     end else begin
       armed    <= !start_drain & (armed | !clear_request);
-      draining <= start_drain | (draining & !start_walk);
+      draining <= draining_next;
       accept_q <= start_walk;
     end
   end
@@ -78,13 +84,19 @@ module arf_clear_walker (
   // Accumulates ahead of the clear
   // --------------------------------------------------------------------------
 
+  // The ports accept nothing from the edge that starts the drain until the
+  // walk ends. An accumulate accepted behind the drain would otherwise wait
+  // in its skid buffer through the whole walk, and a core reset in that time
+  // would lose it. The accumulate accepted at that edge is drained as well.
+  assign accept_stop = draining_next | walking_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold0 <= 2'd0;
       hold1 <= 2'd0;
     end else if (start_drain) begin
-      hold0 <= port0_held;
-      hold1 <= port1_held;
+      hold0 <= port0_held + {1'b0, port0_push};
+      hold1 <= port1_held + {1'b0, port1_push};
     end else begin
       hold0 <= hold0 - {1'b0, port0_pop & (hold0 != 2'd0)};
       hold1 <= hold1 - {1'b0, port1_pop & (hold1 != 2'd0)};
@@ -105,13 +117,18 @@ module arf_clear_walker (
   assign final_row = walk_row == end_row;
   assign next_row  = walk_row + 7'd1;
 
+  always_comb begin
+    walking_next = walking & !final_row;
+    if (start_walk) begin
+      walking_next = lower <= upper;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= 1'b0;
-    end else if (start_walk) begin
-      walking <= (lower <= upper);
-    end else if (final_row) begin
-      walking <= 1'b0;
+    end else begin
+      walking <= walking_next;
     end
   end
 

@@ -7,6 +7,7 @@ module arf_skid_buffer (
   input  logic         rst_n,
   input  logic         run,
   input  logic         test_mode,
+  input  logic         accept_stop,
 
   // Accumulate port
   input  logic         in_valid,
@@ -32,8 +33,13 @@ module arf_skid_buffer (
   output logic         oob_event,
 
   // Occupancy
+  output logic         push,
   output logic         pop,
-  output logic [1:0]   held
+  output logic [1:0]   held,
+  output logic         first_valid,
+  output logic [9:0]   first_key,
+  output logic         second_valid,
+  output logic [9:0]   second_key
 );
 
   localparam int WIDTH = 4 + 9 + 1 + 8 + 512;
@@ -42,10 +48,11 @@ module arf_skid_buffer (
   logic [WIDTH-1:0] in_entry;
   logic [WIDTH-1:0] entry0;
   logic [WIDTH-1:0] entry1;
+  logic [8:0]       second_index;
+  logic             second_mode;
   logic             valid0;
   logic             valid1;
   logic             ready_q;
-  logic             push;
   logic             load0;
   logic             load1;
   logic             valid0_next;
@@ -92,7 +99,7 @@ module arf_skid_buffer (
     end else begin
       valid0  <= valid0_next;
       valid1  <= valid1_next;
-      ready_q <= !valid1_next;
+      ready_q <= !valid1_next & !accept_stop;
     end
   end
 
@@ -114,8 +121,9 @@ module arf_skid_buffer (
     .gated_clk   (entry1_clk)
   );
 
-  // ready_q always holds the complement of valid1. Used as the second
-  // select, it lets the input choice map to one AND-OR gate per bit.
+  // Entry 0 takes the port only on a push, which needs ready_q, and ready_q
+  // is 0 whenever entry 1 holds a request. Used as the second select, it
+  // lets the input choice map to one AND-OR gate per bit.
   always_ff @(posedge entry0_clk) begin
     entry0 <= (entry1 & {WIDTH{valid1}}) | (in_entry & {WIDTH{ready_q}});
   end
@@ -126,6 +134,14 @@ module arf_skid_buffer (
 
   assign {head_bank, head_index, head_mode, stored_mask, head_addend} = entry0;
   assign head_row = head_index[8:2];
+
+  // Index and region of both entries, for the writeback ordering check
+  assign second_index = entry1[WIDTH-5 -: 9];
+  assign second_mode  = entry1[WIDTH-14];
+  assign first_valid  = valid0;
+  assign first_key    = {head_mode, head_index};
+  assign second_valid = valid1;
+  assign second_key   = {second_mode, second_index};
 
   // --------------------------------------------------------------------------
   // Head bounds check

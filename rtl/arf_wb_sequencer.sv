@@ -29,6 +29,14 @@ module arf_wb_sequencer #(
   input  logic [1:0] port1_held,
   input  logic       port0_pop,
   input  logic       port1_pop,
+  input  logic       port0_first_valid,
+  input  logic [9:0] port0_first_key,
+  input  logic       port0_second_valid,
+  input  logic [9:0] port0_second_key,
+  input  logic       port1_first_valid,
+  input  logic [9:0] port1_first_key,
+  input  logic       port1_second_valid,
+  input  logic [9:0] port1_second_key,
 
   // Accumulate requests, one bit per bank, read only at one read per cycle
   /* verilator lint_off UNUSEDSIGNAL */
@@ -97,6 +105,13 @@ module arf_wb_sequencer #(
   logic [1:0] current_hold1_next;
   logic [1:0] waiting_hold0_next;
   logic [1:0] waiting_hold1_next;
+  logic [1:0] slot_hold0;
+  logic [1:0] slot_hold1;
+  logic [9:0] slot_key_next;
+  logic [9:0] port_key;
+  logic       slot_ahead;
+  logic       port_ahead;
+  logic       row_ahead;
   logic       current_clk;
   logic       waiting_clk;
   logic [3:0] current_bank;
@@ -107,7 +122,8 @@ module arf_wb_sequencer #(
   // --------------------------------------------------------------------------
 
   // One read every PERIOD cycles, only when the staging queue has room for
-  // the row and the accumulates ahead of the request have reached the banks.
+  // the row and the accumulates ahead of the request to the row's index have
+  // reached the banks.
   // These terms are registered a cycle ahead to keep them off the path to
   // the bank pins.
   assign read_fire = read_allowed & !walk_active & !yield;
@@ -138,8 +154,7 @@ module arf_wb_sequencer #(
                          & ((in_flight == 8'(QUEUE_ROWS)) | ((in_flight == 8'(QUEUE_ROWS - 1)) & read_fire));
 
   assign read_allowed_next = current_valid_next
-                           & (current_hold0_next == 2'd0)
-                           & (current_hold1_next == 2'd0)
+                           & !row_ahead
                            & (cadence_next == 3'd0)
                            & !queue_full_next;
 
@@ -209,8 +224,8 @@ module arf_wb_sequencer #(
   // Accumulates ahead of each request
   // --------------------------------------------------------------------------
 
-  // Each slot counts the buffered accumulates accepted before its handshake
-  // and waits for that many pops of each port
+  // Each slot counts the buffered accumulates accepted before its handshake,
+  // down to zero as each port pops
   always_comb begin
     waiting_hold0_next = waiting_hold0 - {1'b0, port0_pop & (waiting_hold0 != 2'd0)};
     waiting_hold1_next = waiting_hold1 - {1'b0, port1_pop & (waiting_hold1 != 2'd0)};
@@ -242,6 +257,33 @@ module arf_wb_sequencer #(
       waiting_hold1 <= waiting_hold1_next;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Accumulates ahead of the next row
+  // --------------------------------------------------------------------------
+
+  // A row waits only for the accumulates ahead of its request that go to
+  // its own index and region. The ones ahead are the oldest entries of each
+  // skid buffer, so a count of two covers both entries and a count of one
+  // the first, until a pop moves the second entry up. The index is compared
+  // for the slot's next row and for a new request separately, and the
+  // handshake picks between them last.
+  assign slot_hold0    = take_waiting ? waiting_hold0 : current_hold0;
+  assign slot_hold1    = take_waiting ? waiting_hold1 : current_hold1;
+  assign slot_key_next = {slot_mode_next, slot_index_next};
+  assign port_key      = {req_mode, req_base};
+
+  assign slot_ahead = ((slot_hold0 == 2'd2) & (port0_second_key == slot_key_next))
+                    | ((slot_hold0 != 2'd0) & !port0_pop & (port0_first_key == slot_key_next))
+                    | ((slot_hold1 == 2'd2) & (port1_second_key == slot_key_next))
+                    | ((slot_hold1 != 2'd0) & !port1_pop & (port1_first_key == slot_key_next));
+
+  assign port_ahead = (port0_second_valid & (port0_second_key == port_key))
+                    | (port0_first_valid & !port0_pop & (port0_first_key == port_key))
+                    | (port1_second_valid & (port1_second_key == port_key))
+                    | (port1_first_valid & !port1_pop & (port1_first_key == port_key));
+
+  assign row_ahead = take_port ? port_ahead : slot_ahead;
 
   // --------------------------------------------------------------------------
   // Row index

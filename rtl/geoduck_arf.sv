@@ -87,10 +87,16 @@ module geoduck_arf #(
   logic [1:0][511:0]           head_addend;
   logic [1:0]                  head_grant;
   logic [1:0]                  port_oob_event;
+  logic [1:0]                  port_push;
   logic [1:0]                  port_pop;
   logic [1:0][1:0]             port_held;
+  logic [1:0]                  port_first_valid;
+  logic [1:0][9:0]             port_first_key;
+  logic [1:0]                  port_second_valid;
+  logic [1:0][9:0]             port_second_key;
 
   // Clear walk
+  logic                        accept_stop;
   logic                        walk_active;
   logic [3:0]                  walk_bank;
   logic                        walk_region;
@@ -201,8 +207,14 @@ module geoduck_arf #(
     .head_addend  (head_addend[0]),
     .head_grant   (head_grant[0]),
     .oob_event    (port_oob_event[0]),
+    .accept_stop  (accept_stop),
+    .push         (port_push[0]),
     .pop          (port_pop[0]),
-    .held         (port_held[0])
+    .held         (port_held[0]),
+    .first_valid  (port_first_valid[0]),
+    .first_key    (port_first_key[0]),
+    .second_valid (port_second_valid[0]),
+    .second_key   (port_second_key[0])
   );
 
   arf_skid_buffer u_skid1 (
@@ -227,8 +239,14 @@ module geoduck_arf #(
     .head_addend  (head_addend[1]),
     .head_grant   (head_grant[1]),
     .oob_event    (port_oob_event[1]),
+    .accept_stop  (accept_stop),
+    .push         (port_push[1]),
     .pop          (port_pop[1]),
-    .held         (port_held[1])
+    .held         (port_held[1]),
+    .first_valid  (port_first_valid[1]),
+    .first_key    (port_first_key[1]),
+    .second_valid (port_second_valid[1]),
+    .second_key   (port_second_key[1])
   );
 
   assign acc_oob_event = |port_oob_event;
@@ -245,12 +263,15 @@ module geoduck_arf #(
     .clear_region  (clear_region),
     .clear_accept  (clear_accept),
     .clear_busy    (clear_busy),
+    .accept_stop   (accept_stop),
     .wide_lower    (cfg_wide_lower),
     .wide_upper    (cfg_wide_upper),
     .int_lower     (cfg_int_lower),
     .int_upper     (cfg_int_upper),
     .port0_held    (port_held[0]),
     .port1_held    (port_held[1]),
+    .port0_push    (port_push[0]),
+    .port1_push    (port_push[1]),
     .port0_pop     (port_pop[0]),
     .port1_pop     (port_pop[1]),
     .walk_active   (walk_active),
@@ -262,34 +283,42 @@ module geoduck_arf #(
   arf_wb_sequencer #(
     .CONVERTERS (WB_CONVERTERS)
   ) u_wb_sequencer (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .run          (core_run),
-    .test_mode    (test_mode),
-    .req_valid    (wbreq_valid),
-    .req_ready    (wbreq_ready),
-    .req_base     (wbreq_base),
-    .req_stride   (wbreq_stride),
-    .req_count    (wbreq_count),
-    .req_mode     (wbreq_mode),
-    .wide_lower   (cfg_wide_lower),
-    .wide_upper   (cfg_wide_upper),
-    .int_lower    (cfg_int_lower),
-    .int_upper    (cfg_int_upper),
-    .port0_held   (port_held[0]),
-    .port1_held   (port_held[1]),
-    .port0_pop    (port_pop[0]),
-    .port1_pop    (port_pop[1]),
-    .port_request (head_request[0] | head_request[1]),
-    .walk_active  (walk_active),
-    .queue_launch (queue_launch),
-    .read_fire    (read_fire),
-    .read_bank    (read_bank),
-    .read_row     (read_row),
-    .read_mode    (read_mode),
-    .read_last    (read_last),
-    .read_oob     (read_oob),
-    .oob_event    (wb_oob_event)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .run                (core_run),
+    .test_mode          (test_mode),
+    .req_valid          (wbreq_valid),
+    .req_ready          (wbreq_ready),
+    .req_base           (wbreq_base),
+    .req_stride         (wbreq_stride),
+    .req_count          (wbreq_count),
+    .req_mode           (wbreq_mode),
+    .wide_lower         (cfg_wide_lower),
+    .wide_upper         (cfg_wide_upper),
+    .int_lower          (cfg_int_lower),
+    .int_upper          (cfg_int_upper),
+    .port0_held         (port_held[0]),
+    .port1_held         (port_held[1]),
+    .port0_pop          (port_pop[0]),
+    .port1_pop          (port_pop[1]),
+    .port0_first_valid  (port_first_valid[0]),
+    .port0_first_key    (port_first_key[0]),
+    .port0_second_valid (port_second_valid[0]),
+    .port0_second_key   (port_second_key[0]),
+    .port1_first_valid  (port_first_valid[1]),
+    .port1_first_key    (port_first_key[1]),
+    .port1_second_valid (port_second_valid[1]),
+    .port1_second_key   (port_second_key[1]),
+    .port_request       (head_request[0] | head_request[1]),
+    .walk_active        (walk_active),
+    .queue_launch       (queue_launch),
+    .read_fire          (read_fire),
+    .read_bank          (read_bank),
+    .read_row           (read_row),
+    .read_mode          (read_mode),
+    .read_last          (read_last),
+    .read_oob           (read_oob),
+    .oob_event          (wb_oob_event)
   );
 
   // ==========================================================================
