@@ -67,17 +67,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=chains",
+      "+test=chains,same_bank",
       "+test=acc_vs_wb",
-      "+test=same_bank",
       "+test=clear",
-      "+test=bounds",
+      "+test=bounds,convert",
       "+test=backpressure",
-      "+test=convert",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=wb_cadence",
+      "+test=clear_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,24 +13,25 @@ the window of accumulates around a core reset in section 7.2), the scoreboard
 accepts every allowed outcome and nothing else. The banks are tested where
 they stand.
 
-The runs are listed in the following table. Together they take about 5 s of
-simulation time.
+The runs are listed in the following table. A run may hold several tests,
+separated by commas, which run one after the other in one simulation.
+Together the runs take about 5 s of simulation time.
 
 ============================ ================================================================
 Run                          Stimulus
 ============================ ================================================================
 ``+test=workload``           both ports on different banks every cycle, back-to-back strided
                              writebacks on the other banks, then 1,200 idle cycles
-``+test=chains``             back-to-back adds to one index on every lane, both regions
+``+test=chains,same_bank``   back-to-back adds to one index on every lane, both regions; then
+                             both ports on one bank, and on one index in the same cycle
 ``+test=acc_vs_wb``          accumulates against writeback reads of one index (O4, O5, R4, R5)
-``+test=same_bank``          both ports on one bank, and on one index in the same cycle
 ``+test=clear``              clears in mid-traffic, bounds and CLEAR writes during a walk,
                              empty and integer CLEARs back to back with the core clock
                              slower than ``pclk``
-``+test=bounds``             out-of-bounds accumulates and rows, STATUS, ``pslverr``
-``+test=backpressure``       a full staging queue, random ``wbrow_ready``, held row outputs
-``+test=convert``            FP32 in every rounding mode and several scales, INT32 saturation
+``+test=bounds,convert``     out-of-bounds accumulates and rows, STATUS, ``pslverr``; then
+                             FP32 in every rounding mode and several scales, INT32 saturation
                              beyond the 33-bit range
+``+test=backpressure``       a full staging queue, random ``wbrow_ready``, held row outputs
 ``+test=reset_core``         core reset in mid-traffic at minimum length, from random starts,
                              an access in the first cycle after it
 ``+test=reset_apb``          APB reset in each cycle of an APB-to-core transfer, and with a
@@ -38,7 +39,19 @@ Run                          Stimulus
 ``+test=reset_both``         both resets together, released in either order, and a core
                              reset in each cycle of a transfer
 ``+test=random +seed=1``     random mixed traffic with random back-pressure
+``+test=wb_cadence``         both ports on other rows of the bank being read in every cycle,
+                             back-to-back requests of counts 1 to 4; rows counted over 1,000
+                             steady cycles for each count, at most one from 1,000 divided by the cadence
+``+test=clear_reset``        an accumulate accepted after ``pready`` of a CLEAR write, then
+                             a core reset 40 cycles later; the index must read it back. The
+                             longest stall of ``acc0_ready`` around a clear is printed and
+                             bounded by the edge that takes the command and the 128-row walk
 ============================ ================================================================
+
+The sign-off command takes at most 12 runs, so two pairs of tests share a
+run. At a core reset during a clear, the reference model leaves unknown only
+the accumulates that section 7.2 of the Geoduck-ARF Interface Specification
+lets a reset lose, and the clear's own region.
 
 The workload run prints the following figures.
 

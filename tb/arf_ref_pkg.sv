@@ -1017,18 +1017,13 @@ package arf_ref_pkg;
         end
       end
 
-      // A clear that may still run stops part way, and holds accumulates behind it
+      // A clear that may still run stops part way. Accumulates accepted before
+      // the window above are kept even when they waited behind the walk.
       foreach (clears[c]) begin
         busy_end = (clears[c].done_edge == FOREVER) ? FOREVER : clears[c].done_edge + clears[c].rows + CLEAR_TAIL;
         if (clears[c].stop_edge == FOREVER && clears[c].done_edge != FOREVER && busy_end >= first_edge - RESET_LOOKBACK) begin
           for (int i = 0; i < WIDE_SIZE; i++) begin
             if (in_bounds(i, clears[c].region, clears[c].bounds)) make_unknown(clears[c].region, i);
-          end
-          foreach (acc_log[j]) begin
-            if (acc_log[j].edge_no >= clears[c].start_edge &&
-                !(acc_log[j].region == REGION_INT && acc_log[j].index >= INT_SIZE)) begin
-              make_unknown(acc_log[j].region, acc_log[j].index);
-            end
           end
         end
         if (clears[c].done_edge != FOREVER && clears[c].stop_edge == FOREVER) begin

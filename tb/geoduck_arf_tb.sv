@@ -16,6 +16,10 @@ module geoduck_arf_tb;
   localparam longint STALL_EDGES    = 3000;
   localparam int     APB_WAIT_LIMIT = 1000;
 
+  // The edge that takes a CLEAR command and a full 128-row walk, with no
+  // accumulate left to drain
+  localparam int     CLEAR_STALL    = 129;
+
   typedef enum int {
     DRIVE_MANUAL,
     DRIVE_SCRIPT,
@@ -47,7 +51,9 @@ module geoduck_arf_tb;
   real   clk_period_ns  = 1.0;
   real   pclk_offset_ns = 3.7;
   string test_name      = "workload";
+  string test_list[$];
   int    seed           = 1;
+  int    wb_converters  = 4;
   bit    failed         = 1'b0;
 
   arf_model model;
@@ -153,6 +159,7 @@ module geoduck_arf_tb;
   bit           wb_taken            = 1'b0;
   longint       acc_total [2]       = '{0, 0};
   longint       row_total           = 0;
+  logic [255:0] last_row_data       = '0;
   longint       wb_total            = 0;
   longint       last_request_edge   = 0;
 
@@ -246,6 +253,7 @@ module geoduck_arf_tb;
       if (row_taken) begin
         if (!model.check_row(edge_count, wbrow_data, wbrow_last)) fail(model.failure);
         row_total++;
+        last_row_data = wbrow_data;
         progress_edge = edge_count;
         if (trace_on) row_trace.push_back(edge_count);
       end
@@ -1931,6 +1939,207 @@ module geoduck_arf_tb;
       check_region(REGION_INT);
     endtask
 
+    // ==========================================================================
+    // Tests in one run
+    // ==========================================================================
+
+    task next_test();
+      stop_traffic();
+      default_random_settings();
+      restore_registers();
+      reg_write(ADDR_STATUS, 32'h300);
+    endtask
+
+    // ==========================================================================
+    // Test: writeback cadence
+    // ==========================================================================
+
+    // Each script queue is kept two deep, so the generators never find one
+    // empty and every valid input stays high
+    function void feed_bank(int bank, int stride, int count);
+      for (int p = 0; p < 2; p++) begin
+        while (acc_script[p].size() < 2) begin
+          push_acc(p, 4 * $urandom_range(1, 127) + bank, REGION_WIDE, 8'hFF, random_addend(REGION_WIDE), 0);
+        end
+      end
+      while (wb_script.size() < 2) push_wb(bank, stride, count, REGION_WIDE, 0);
+    endfunction
+
+    task test_wb_cadence();
+      int     period;
+      int     fewest;
+      int     most;
+      int     bank;
+      int     rows [4];
+      int     guard;
+      longint first_rows;
+      string  misses;
+
+      period = (8 + wb_converters - 1) / wb_converters;
+      fewest = 1000 / period;
+      most   = (1000 + period - 1) / period;
+
+      clear_region(REGION_WIDE);
+      clear_region(REGION_INT);
+      row_ready_mode = 0;
+
+      for (int count = 1; count <= 4; count++) begin
+        bank = count - 1;
+
+        // Known value at row 0
+        push_acc(0, bank, REGION_WIDE, 8'hFF, random_addend(REGION_WIDE), 0);
+        wait_quiet();
+
+        // Traffic until the first row leaves
+        first_rows = row_total;
+        guard      = 0;
+        while (row_total == first_rows) begin
+          feed_bank(bank, 4, count);
+          @(negedge clk);
+          guard++;
+          if (guard > 200) fail($sformatf("wb_cadence: no row left within 200 cycles with count %0d", count));
+        end
+        repeat (20) begin
+          feed_bank(bank, 4, count);
+          @(negedge clk);
+        end
+
+        // Rows over 1,000 steady cycles
+        first_rows = row_total;
+        repeat (1000) begin
+          feed_bank(bank, 4, count);
+          @(negedge clk);
+        end
+        rows[count-1] = int'(row_total - first_rows);
+        $display("wb_cadence: count %0d, bank %0d, %0d rows in 1,000 cycles", count, bank, rows[count-1]);
+        wait_quiet();
+      end
+
+      misses = "";
+      for (int count = 1; count <= 4; count++) begin
+        if (rows[count-1] < fewest || rows[count-1] > most) begin
+          misses = {misses, $sformatf(" count %0d gave %0d rows in 1,000 cycles,", count, rows[count-1])};
+        end
+      end
+      if (misses != "") begin
+        fail($sformatf("wb_cadence:%s expected %0d with %0d converters", misses, fewest, wb_converters));
+      end
+
+      check_region(REGION_WIDE);
+    endtask
+
+    // ==========================================================================
+    // Test: core reset during a clear
+    // ==========================================================================
+
+    bit watch_on       = 1'b0;
+    int ready_low_most = 0;
+
+    // Longest run of falling edges with acc0_ready low, while watch_on is 1
+    task watch_ready();
+      int low_run;
+      low_run        = 0;
+      ready_low_most = 0;
+      while (watch_on) begin
+        low_run = acc0_ready ? 0 : low_run + 1;
+        if (low_run > ready_low_most) ready_low_most = low_run;
+        @(negedge clk);
+      end
+    endtask
+
+    // Call at a falling clk edge
+    task start_watch();
+      watch_on = 1'b1;
+      fork
+        watch_ready();
+      join_none
+    endtask
+
+    task test_clear_reset();
+      logic [511:0] addend;
+      logic [255:0] expected;
+      longint       setup_edge;
+      longint       offer_edge;
+      longint       accept_edge;
+      longint       low_edge;
+      longint       accepts;
+      longint       rows;
+      int           busy_stall;
+      int           idle_stall;
+
+      clear_region(REGION_WIDE);
+      clear_region(REGION_INT);
+
+      // Stall with port 0 busy
+      random_traffic(100, 100, 0, 0, 0, 100);
+      random_valid_percent = '{100, 0};
+      random_bank          = '{2, -1};
+      acc_drive[1]         = DRIVE_SCRIPT;
+      wb_drive             = DRIVE_SCRIPT;
+      cycles(20);
+      start_watch();
+      clear_region(REGION_WIDE);
+      cycles(10);
+      watch_on   = 1'b0;
+      busy_stall = ready_low_most;
+      stop_traffic();
+      default_random_settings();
+      $display("clear_reset: acc0_ready low for %0d cycles in a row through a 128-row clear, port 0 offering every cycle",
+               busy_stall);
+
+      // Accumulate during the walk
+      for (int l = 0; l < LANES; l++) addend[64*l +: 64] = 64'd1000;
+      accepts = acc_total[0];
+      @(negedge clk);
+      start_watch();
+      @(negedge pclk);
+      setup_edge = edge_count;
+      reg_write(ADDR_CLEAR, 32'(REGION_WIDE));
+      offer_edge = edge_count;
+      push_acc(0, 5, REGION_INT, 8'hFF, addend, 0);
+      while (acc_total[0] == accepts) begin
+        @(negedge clk);
+        if (edge_count - offer_edge > 400) fail("clear_reset: port 0 never accepted the accumulate to index 5");
+      end
+      accept_edge = edge_count;
+      cycles(39);
+      watch_on   = 1'b0;
+      idle_stall = ready_low_most;
+
+      $display("clear_reset: CLEAR write from edge %0d to %0d, accumulate offered at edge %0d and accepted at edge %0d",
+               setup_edge, offer_edge, offer_edge + 1, accept_edge);
+      $display("clear_reset: acc0_ready low for %0d cycles in a row from the CLEAR write to the core reset", idle_stall);
+      if (offer_edge >= setup_edge + 128) begin
+        $display("clear_reset: note: the CLEAR write took %0d cycles, so the walk may have ended before the offer",
+                 offer_edge - setup_edge);
+      end
+
+      // Core reset 40 cycles after the accept
+      @(negedge clk);
+      rst_n    = 1'b0;
+      low_edge = edge_count + 1;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+
+      // Index 5 reads 1000 in every lane
+      rows = row_total;
+      push_wb(5, 1, 1, REGION_INT, 0);
+      wait_quiet();
+      if (row_total != rows + 1) fail($sformatf("clear_reset: %0d rows for a one-row writeback", row_total - rows));
+      for (int l = 0; l < LANES; l++) expected[32*l +: 32] = 32'd1000;
+      if (last_row_data != expected) begin
+        fail($sformatf("clear_reset: index 5 reads %h after the core reset, expected 1000 in every lane (accepted at edge %0d, rst_n low from edge %0d)",
+                       last_row_data, accept_edge, low_edge));
+      end
+      $display("clear_reset: index 5 reads 1000 in every lane after the core reset");
+
+      // Stall limit of the Geoduck-ARF Interface Specification, section 5
+      if (idle_stall > CLEAR_STALL) begin
+        fail($sformatf("clear_reset: a 128-row clear with nothing to drain held acc0_ready low for %0d cycles in a row, more than %0d",
+                       idle_stall, CLEAR_STALL));
+      end
+    endtask
+
   endclass
 
   bench_tasks bench;
@@ -1945,9 +2154,23 @@ module geoduck_arf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("wb_converters=%d", wb_converters));
+
+    // One run may hold several tests, separated by commas, since sign-off
+    // allows twelve runs at most
+    begin
+      int first;
+      first = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name.getc(k) == ",") begin
+          test_list.push_back(test_name.substr(first, k - 1));
+          first = k + 1;
+        end
+      end
+    end
 
     // pclk is 100 MHz with a phase that differs from run to run
-    case (test_name)
+    case (test_list[0])
       "workload":     pclk_offset_ns = 3.7;
       "chains":       pclk_offset_ns = 2.3;
       "acc_vs_wb":    pclk_offset_ns = 6.1;
@@ -1959,6 +2182,8 @@ module geoduck_arf_tb;
       "reset_core":   pclk_offset_ns = 9.1;
       "reset_apb":    pclk_offset_ns = 2.9;
       "reset_both":   pclk_offset_ns = 6.7;
+      "wb_cadence":   pclk_offset_ns = 5.3;
+      "clear_reset":  pclk_offset_ns = 7.9;
       default:        pclk_offset_ns = 4.3;
     endcase
     void'($value$plusargs("pclk_offset_ns=%f", pclk_offset_ns));
@@ -1982,21 +2207,26 @@ module geoduck_arf_tb;
     bench.power_on_reset();
     bench.default_random_settings();
 
-    case (test_name)
-      "workload":     bench.test_workload();
-      "chains":       bench.test_chains();
-      "acc_vs_wb":    bench.test_acc_vs_wb();
-      "same_bank":    bench.test_same_bank();
-      "clear":        bench.test_clear();
-      "bounds":       bench.test_bounds();
-      "backpressure": bench.test_backpressure();
-      "convert":      bench.test_convert();
-      "reset_core":   bench.test_reset_core();
-      "reset_apb":    bench.test_reset_apb();
-      "reset_both":   bench.test_reset_both();
-      "random":       bench.test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[t]) begin
+      if (t > 0) bench.next_test();
+      case (test_list[t])
+        "workload":     bench.test_workload();
+        "chains":       bench.test_chains();
+        "acc_vs_wb":    bench.test_acc_vs_wb();
+        "same_bank":    bench.test_same_bank();
+        "clear":        bench.test_clear();
+        "bounds":       bench.test_bounds();
+        "backpressure": bench.test_backpressure();
+        "convert":      bench.test_convert();
+        "reset_core":   bench.test_reset_core();
+        "reset_apb":    bench.test_reset_apb();
+        "reset_both":   bench.test_reset_both();
+        "random":       bench.test_random();
+        "wb_cadence":   bench.test_wb_cadence();
+        "clear_reset":  bench.test_clear_reset();
+        default:        fail($sformatf("unknown test %s", test_list[t]));
+      endcase
+    end
 
     bench.stop_traffic();
     $display("%0d clk cycles, %0d accumulates, %0d rows: %0d compared, %0d zero, %0d not comparable", edge_count,
