@@ -45,16 +45,16 @@ R2   With a whole-buffer swap the output ran 64 high     One 128-row queue with 
      depending on its phase, against a bound of          leave no gap (section 5.3).
      500.
 
-R3   Two or three converters were allowed.      high     ``WB_CONVERTERS`` is chosen between 4 and  cell count at the first synthesis,
-     Three give a row every 3 cycles (333 per            8, the useful values that meet the latency ``writeback_rows_per_kcycle`` in
-     1,000) and two give one every 4 (250),              of 8 with the two-stage converter. The     ``+test=workload``, latency script
-     which also puts the staging write past              locked row-rate goal follows the value
-     edge 8.                                             chosen, 500 for 4 (section 5.2).
+R3   Two or three converters were allowed.      high     ``WB_CONVERTERS`` is chosen between 2 and  cell count at the first synthesis,
+     Three give a row every 3 cycles (333 per            4, and only 4 meets the latency of 8 with  ``writeback_rows_per_kcycle`` in
+     1,000) and two give one every 4 (250),              the two-stage converter. The locked        ``+test=workload``, latency script
+     which also puts the staging write past              row-rate goal follows the value chosen,
+     edge 8.                                             500 for 4 (section 5.2).
 
-R4   An accumulate accepted at edge 10 waits in medium   At the writeback handshake the sequencer   ``+test=acc_vs_wb``
-     a full skid buffer. A writeback of the              records the occupied skid entries, and its
-     same index accepted at edge 11 reads at             first read waits until they have been
-     edge 12, ahead of the accumulate, and               granted (section 5.6).
+R4   An accumulate accepted at edge 10 waits in medium   At the writeback handshake the sequencer   ``+test=acc_vs_wb``,
+     a full skid buffer. A writeback of the              records the skid entries ahead of the      ``+test=wb_cadence``
+     same index accepted at edge 11 reads at             request, and each read waits while one of
+     edge 12, ahead of the accumulate, and               them holds the row's index (section 5.6).
      misses it.
 
 R5   B2 held both the add result and the read   medium   A dedicated 512-bit return register,       ``+test=acc_vs_wb``

@@ -185,7 +185,7 @@ bits by one of the modes below. With ``FP_SCALE`` limited to -64 to +63 every
 result is a normal number, so no subnormal, infinity or NaN is produced.
 
 =========== ====== ================================================
-ROUND_MODE  Name   Rounding of the magnitude
+ROUND_MODE  Name   Rounding
 =========== ====== ================================================
 0           RNE    to nearest, ties to even (reset value)
 1           RTZ    toward zero
@@ -195,7 +195,7 @@ ROUND_MODE  Name   Rounding of the magnitude
 
 A row whose index is out of bounds for the request's region (section 3.3) is
 sent as all zeros with the correct ``wbrow_last``, and sets
-``STATUS.WB_OUT_OF_BOUNDS``.
+``STATUS.WB_OUT_OF_BOUNDS`` when it is read from its bank, before it leaves.
 
 4.4 Rate and buffering
 ----------------------
@@ -204,10 +204,20 @@ With ``wbrow_ready`` held at 1, rows leave one every ``ceil(8 /
 WB_CONVERTERS)`` cycles once the first row has left, and a request accepted
 while another is in progress continues the same cadence without a gap. With
 ``WB_CONVERTERS`` = 4 this is one row every two cycles, so any 1,000 steady
-cycles carry exactly 500 rows. While ``wbrow_ready`` is 0, converted rows
-wait in the staging queue (128 rows) and in the output stage (two rows), and
-reads stop once 128 rows have been read from the banks but not yet taken
-from the queue.
+cycles carry exactly 500 rows. The cadence holds while the accumulates
+accepted before each request go to indices that its rows do not read.
+
+A row waits for the accumulates accepted before its request to its own index
+(section 5, O4), and its bank takes them between the reads. When both ports
+add in every cycle to the one index that back-to-back one-row requests read,
+rows leave one every 3 cycles (333 in 1,000 cycles with 4 converters), and
+two-row requests whose first row reads that index give 444 rows in 1,000
+cycles.
+
+While ``wbrow_ready`` is 0, converted rows wait in the staging queue (128
+rows) and in the output stage (two rows), and reads stop once 128 rows have
+been read from the banks but not yet taken from the queue. After
+``wbrow_ready`` has been 0, the rows that wait can leave one per cycle.
 
 The latency from the request handshake to the write of the first converted
 row into the staging queue is 8 cycles for the farthest bank with no
@@ -225,7 +235,8 @@ of ``clk``.
 === ================================================ =========================================================
 #   Case                                             Outcome
 === ================================================ =========================================================
-O1  two accumulates to one index, different edges    applied in order of acceptance
+O1  two accumulates to one index from one port,      applied in order of acceptance. From the two ports the
+    different edges                                  order is free, and a writeback sees them as in O4 and O5
 O2  both ports to one index at the same edge         both applied; addition commutes, so the order is free
 O3  both ports to one bank at the same edge          both accepted in turn by round robin; each applied once
 O4  accumulates accepted before a writeback request  every one accepted at an earlier edge than the request
@@ -249,8 +260,11 @@ O10 a write while a clear runs                       the write waits (``pready``
 O11 a second CLEAR write while a clear runs          waits as in O10, then runs in full
 === ================================================ =========================================================
 
-Accumulates and writeback reads are not granted while a clear runs. A clear
-therefore stalls both accumulate ports for up to 128 cycles.
+From the edge at which the core takes a CLEAR command until its walk has
+finished, the accumulate ports accept nothing, and no accumulate or writeback
+read is granted while the walk runs. A clear therefore stalls both accumulate
+ports while the accumulates already accepted drain, and then for up to 128
+cycles of walk.
 
 6 APB Registers
 ===============
@@ -350,9 +364,9 @@ A core reset empties the accumulate skid buffers, the bank pipelines, the
 writeback sequencer and the staging queue. Accumulates accepted from 8 cycles
 before ``rst_n`` falls until the ready outputs fall may or may not be applied,
 each one to all its lanes or to none. Rows not yet transferred are lost. A
-clear in progress stops, leaving its region partly cleared. CONFIG, the bounds
-and STATUS return to their reset values. Every other accumulator keeps its
-value.
+clear in progress stops, leaving any part of its region cleared, possibly
+none. CONFIG, the bounds and STATUS return to their reset values. Every other
+accumulator keeps its value.
 
 An APB access that the core has not yet performed when it is reset waits
 until the core has left reset and is then performed once, with the registers

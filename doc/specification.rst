@@ -338,15 +338,19 @@ and back-to-back requests leave no gap in the output.
 5.4 Clear
 ---------
 
-A CLEAR write raises a request to the clear walker. The walker waits until the
-accumulates that occupy the skid buffers at that moment have been granted,
-latches the bounds of the selected region and starts. It walks the rows from
+A CLEAR write raises a request to the clear walker. From the edge at which
+the walker takes it, both accumulate ports accept nothing until the walk has
+finished. The walker waits until the accumulates that occupy the skid buffers
+after that edge have been granted, latches the bounds of the selected region and starts. An accumulate
+therefore never waits in a skid buffer through a walk, where a core reset
+would lose it outside the window of the Geoduck-ARF Interface Specification,
+section 7.2. The walker walks the rows from
 ``LOWER[8:2]`` to ``UPPER[8:2]`` (``[6:2]`` for the integer region), one row of
 every bank per cycle, and sends each bank a clear operation for the row when
 the index ``row * 4 + bank`` is in bounds. A full wide region takes 128 cycles
 and a full integer region 32. No accumulate or writeback read is granted while
-the walk runs. A clear therefore stalls both accumulate ports for up to 128
-cycles.
+the walk runs. A clear therefore stalls both accumulate ports while the
+accumulates already accepted drain, and then for up to 128 cycles of walk.
 
 Every APB write waits while a clear runs. A clear therefore uses the bounds in
 force when its CLEAR write was made, and a second CLEAR write waits and then
@@ -379,14 +383,17 @@ The outcome of each case where two requests meet on one index or one bank is
 given in the Geoduck-ARF Interface Specification, section 5. The design meets
 those rules by the following mechanisms.
 
-* At a writeback handshake the sequencer records which skid entries are
-  occupied, and its first read waits until those entries have been granted. A
-  writeback therefore sees every accumulate accepted at an earlier edge, at no
-  cost when the ports are idle.
+* At a writeback handshake the sequencer records how many entries of each
+  skid buffer are ahead of the request. These are the oldest entries, and the
+  count falls as each port pops. Before each read the row's index and region
+  are compared with those entries, and the read waits only while one of them
+  holds the same index. A writeback therefore sees every accumulate accepted
+  at an earlier edge, and accumulates to other indices cost it nothing.
 * A writeback read has priority over an accumulate in its bank, and the bank
   applies operations in the order it takes them, with full forwarding.
-* A clear waits for the skid entries occupied at its request in the same way,
-  and holds off accumulates, writeback reads and APB writes while it runs.
+* A clear waits for the skid entries occupied after its request's edge,
+  closes both accumulate ports until its walk ends, and holds off
+  accumulates, writeback reads and APB writes while it runs.
 
 6 Interfaces
 ============
@@ -836,6 +843,18 @@ The gated and ungated branches have different insertion delays. Each level
 keeps its port registers near the mean clock arrival that its budgets count
 from (section 6.2), and the top's tree is delayed so that the banks'
 registers switch with the top's, as given below.
+
+In the bank, the tree builder builds each gate's tree apart and then delays
+the shallower trees to match the deepest one, the return gate's, which spans
+all eight lanes. The control port gate is instead hung on the tree net whose
+arrival at the slow corner equals the bank's mean, because its registers
+capture the operation port, whose hold budget counts from the mean. The port
+nets that reach a clock gate's enable through logic (``op_kind``, ``op_mask``
+and ``op_valid``) are set do-not-touch before the clock step's repair, so that
+hold delay goes on the register branch behind the input buffer and not on the
+enable's path. That repair sees these ports 80 ps later than their 550 ps
+budget, because on the routed tree the lane port gates' clock pins lead the
+registers by about 40 ps more than the clock step estimates.
 
 Each level's tree is built by the tree builder with the macro clock pins
 taken off the clock, and the macros are then hung back on the built tree.
