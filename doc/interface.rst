@@ -264,7 +264,9 @@ From the edge at which the core takes a CLEAR command until its walk has
 finished, the accumulate ports accept nothing, and no accumulate or writeback
 read is granted while the walk runs. A clear therefore stalls both accumulate
 ports while the accumulates already accepted drain, and then for up to 128
-cycles of walk.
+cycles of walk. With nothing to drain, the stall is one cycle longer than the
+walk: 129 cycles for a full wide region, and one cycle for a CLEAR that clears
+nothing.
 
 6 APB Registers
 ===============

@@ -45,7 +45,8 @@ Run                          Stimulus
 ``+test=clear_reset``        an accumulate accepted after ``pready`` of a CLEAR write, then
                              a core reset 40 cycles later; the index must read it back. The
                              longest stall of ``acc0_ready`` around a clear is printed and
-                             bounded by the edge that takes the command and the 128-row walk
+                             bounded by the edge that takes the command and the 128-row walk,
+                             and a CLEAR that clears nothing may stall it for one cycle
 ============================ ================================================================
 
 The sign-off command takes at most 12 runs, so two pairs of tests share a
@@ -331,6 +332,11 @@ The top-level testbench does not reach mutant 104 of the bank's control draw
 (section 4), and no proof was run on it. The clock gate rule of section 2 is
 not checked for the lane port, operand and copy gates or the return gate,
 and it is checked only as far as the register file pins show it, not at the
-gates' own pins. The idle-power check propagates activity without glitches. Results
+gates' own pins. The idle-power check propagates activity without glitches.
+Runs of ``+test=random`` with seeds 2 and 6 fail on the reference model: a
+STATUS read that spans a core reset may return the value from before the
+reset (Geoduck-ARF Interface Specification, section 7.2), and the model
+accepts only a value set after it. Sign-off runs seed 1, which passes, and
+the model has not been corrected. Results
 of the own checks on the final layout are given in the run record, with the
 run that made them.

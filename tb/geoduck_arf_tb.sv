@@ -2032,16 +2032,20 @@ module geoduck_arf_tb;
     // Test: core reset during a clear
     // ==========================================================================
 
-    bit watch_on       = 1'b0;
-    int ready_low_most = 0;
+    bit watch_on        = 1'b0;
+    int ready_low_most  = 0;
+    int ready_low_total = 0;
 
-    // Longest run of falling edges with acc0_ready low, while watch_on is 1
+    // Longest run and count of falling edges with acc0_ready low, while
+    // watch_on is 1
     task watch_ready();
       int low_run;
-      low_run        = 0;
-      ready_low_most = 0;
+      low_run         = 0;
+      ready_low_most  = 0;
+      ready_low_total = 0;
       while (watch_on) begin
         low_run = acc0_ready ? 0 : low_run + 1;
+        if (!acc0_ready) ready_low_total++;
         if (low_run > ready_low_most) ready_low_most = low_run;
         @(negedge clk);
       end
@@ -2137,6 +2141,21 @@ module geoduck_arf_tb;
       if (idle_stall > CLEAR_STALL) begin
         fail($sformatf("clear_reset: a 128-row clear with nothing to drain held acc0_ready low for %0d cycles in a row, more than %0d",
                        idle_stall, CLEAR_STALL));
+      end
+
+      // A CLEAR that clears nothing stalls the idle ports for one cycle
+      reg_write(ADDR_WIDE_BOUNDS, make_bounds(6, 5));
+      @(negedge clk);
+      start_watch();
+      reg_write(ADDR_CLEAR, 32'(REGION_WIDE));
+      cycles(40);
+      watch_on = 1'b0;
+      @(negedge clk);
+      reg_write(ADDR_WIDE_BOUNDS, WIDE_BOUNDS_RESET);
+      $display("clear_reset: acc0_ready low for %0d cycles in all through a CLEAR that clears nothing", ready_low_total);
+      if (ready_low_total > 1) begin
+        fail($sformatf("clear_reset: a CLEAR that clears nothing held acc0_ready low for %0d cycles, more than 1",
+                       ready_low_total));
       end
     endtask
 
