@@ -234,3 +234,13 @@ idle power are given in the Geoduck-ARF Specification and the run records.
   bank clock gate rule is checked by ``make check-gate-rules``, with probes
   in ``tests/gate_rules`` bound to ``arf_bank`` and to the register file
   modules.
+* Release 1.5 (commit ``111168a``, sign-off runs S39 and S40) changes what
+  is seen at the ports in two places. A writeback row waits only for the
+  accumulates ahead of its request to its own index, so rows keep their
+  cadence beside busy ports. From the edge at which the core takes a CLEAR
+  command until the walk ends, ``acc0_ready`` and ``acc1_ready`` are 0
+  (Geoduck-ARF Interface Specification, section 5). The bank's ports,
+  budgets and views keep their names and constraints. The release is not
+  signed off: one bank clock pin reads 60.3 ps of slew at SS against 60 ps,
+  and one testbench run fails on the final netlists in the project's own
+  gate rule check, as the README lists.

@@ -93,6 +93,17 @@ R37  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1
 R38  geoduck_arf  6_final       +10.0    0        +3.8      0         0     64.9      gate_rules.rst (S33)
 R39  arf_bank     6_final       +21.5    0        +10.9     0         0     52.1      port_benches.rst (S34)
 R40  geoduck_arf  6_final       +10.0    0        +3.8      0         0     64.9      port_benches.rst (S35)
+C14  arf_bank     4_1_cts       +27.4    0        +11.1     not run   none  not read  port_gate_clock.rst
+C15  arf_bank     4_1_cts       +53.7    0        +11.1     not run   none  not read  port_gate_clock.rst
+C16  arf_bank     4_1_cts       +52.3    0        +11.2     not run   none  not read  port_gate_clock.rst
+C17  arf_bank     4_1_cts       +36.3    0        +10.7     not run   none  not read  port_gate_clock.rst
+R41  arf_bank     6_final       +24.9    0        +10.4     0         0     52.1      port_gate_clock.rst (S36)
+R42  geoduck_arf  5_4_eco       +10.2    0        -1.2      not read  none  not read  port_gate_clock.rst, failed
+C18  arf_bank     4_1_cts       +95.5    0        +11.2     not run   none  not read  port_gate_clock.rst
+R43  arf_bank     6_final       +86.2    0        +10.2     0         0     not read  port_gate_clock.rst (S38)
+C19  geoduck_arf  4_1_cts       +11.4    0        +11.9     not run   none  not read  port_gate_clock.rst
+R44  arf_bank     6_final       +86.2    0        +10.2     0         0     52.1      cadence_clear.rst (S39)
+R45  geoduck_arf  6_final       +11.3    0        +5.7      0         0     65.0      cadence_clear.rst (S40)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -151,6 +162,17 @@ those of ``make signoff`` at ``cd3f466``, the release 1.3 build, with the
 same RTL, constraints and flow; their final DEFs equal R35's and R36's. R39
 and R40 are those of ``make signoff`` at ``b520035``, the release 1.4 build,
 again with the same RTL, constraints and flow and the same final DEFs.
+C14 to C17 are clock steps of the bank, from an empty build folder (C14
+release 1.4's flow, C15 release 1.1's, C16 and C17 the trials of release
+1.5). Their setup is that of the flow's constraints. R41 and R42 are the
+bank and the top of ``make signoff`` at ``72bf890`` from a fresh clone with
+an empty build folder. R42's first ECO repair stopped with an error, and its
+figures are those of the ECO check before it. Its ECO and finish stages were
+started again at ``a56dd4b``, which corrects the error, and were lost with
+the machine before they finished. C18 and R43 are the bank of ``0e3760d``
+built from C16's placement in the working build, to sign-off, and C19 the
+top's clock step on R43's views. R44 and R45 are ``make signoff`` at ``111168a``
+from a fresh clone with an empty build folder, the release 1.5 build.
 
 2 Records
 =========
@@ -217,11 +239,21 @@ Record                           Subject
                                  alone, the gate rules as an own check, the
                                  survivors traced at every top output, runs
                                  R39, R40, S34 and S35
+``port_gate_clock.rst``          the control port gate's clock traced, the
+                                 gate hung at the bank's mean, the enable stems
+                                 kept from hold repair, the repair's view of
+                                 the stems, runs C14 to C19, R41 to R43, S36
+                                 and S38
+``cadence_clear.rst``            release 1.5: the writeback cadence beside busy
+                                 ports, the ports closed through a clear, the
+                                 CI gate in shift mode, runs R44, R45, S39 and
+                                 S40
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
 placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
-and ``geoduck_arf.routed.png`` the routed bank of R35 and the routed top of R36 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
+and ``geoduck_arf.routed.png`` the routed bank of R44 and the routed top
+of R45 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
 their final databases). The sign-off runs' figures
 that the record check compares with are in ``signoff.csv``, written by
 ``signoff run --record``.
