@@ -260,13 +260,14 @@ O10 a write while a clear runs                       the write waits (``pready``
 O11 a second CLEAR write while a clear runs          waits as in O10, then runs in full
 === ================================================ =========================================================
 
-From the edge at which the core takes a CLEAR command until its walk has
-finished, the accumulate ports accept nothing, and no accumulate or writeback
-read is granted while the walk runs. A clear therefore stalls both accumulate
-ports while the accumulates already accepted drain, and then for up to 128
-cycles of walk. With nothing to drain, the stall is one cycle longer than the
-walk: 129 cycles for a full wide region, and one cycle for a CLEAR that clears
-nothing.
+From the edge at which the core takes a CLEAR command, the accumulate ports
+accept nothing until four rows before the last row of its walk. From then
+until the walk has finished each port accepts one accumulate, which is granted
+after the walk. No accumulate or writeback read is granted while the walk runs.
+A clear therefore stalls both accumulate ports for up to 128 cycles. The walk
+starts once the accumulates accepted before the command have been granted.
+Each cycle of that drain beyond the third, spent behind writeback reads or on
+four accumulates to one bank, adds a cycle to the stall.
 
 6 APB Registers
 ===============
@@ -359,8 +360,9 @@ While the core is in reset, ``acc0_ready``, ``acc1_ready`` and
 ``wbreq_ready`` are 0 and ``wbrow_valid`` is 0. These ready outputs fall no
 later than the fourth edge after ``rst_n`` falls, and rise no earlier than the
 edge at which all four banks and the top have left reset, at most 8 edges after
-``rst_n`` rises. No port accepts a transfer while the logic behind it is in
-reset.
+``rst_n`` rises. A CLEAR that the core takes before then stalls ``acc0_ready``
+and ``acc1_ready`` as in section 5, so they may rise later. No port accepts a
+transfer while the logic behind it is in reset.
 
 A core reset empties the accumulate skid buffers, the bank pipelines, the
 writeback sequencer and the staging queue. Accumulates accepted from 8 cycles

@@ -339,18 +339,24 @@ and back-to-back requests leave no gap in the output.
 ---------
 
 A CLEAR write raises a request to the clear walker. From the edge at which
-the walker takes it, both accumulate ports accept nothing until the walk has
-finished. The walker waits until the accumulates that occupy the skid buffers
-after that edge have been granted, latches the bounds of the selected region and starts. An accumulate
-therefore never waits in a skid buffer through a walk, where a core reset
-would lose it outside the window of the Geoduck-ARF Interface Specification,
-section 7.2. The walker walks the rows from
-``LOWER[8:2]`` to ``UPPER[8:2]`` (``[6:2]`` for the integer region), one row of
-every bank per cycle, and sends each bank a clear operation for the row when
-the index ``row * 4 + bank`` is in bounds. A full wide region takes 128 cycles
-and a full integer region 32. No accumulate or writeback read is granted while
-the walk runs. A clear therefore stalls both accumulate ports while the
-accumulates already accepted drain, and then for up to 128 cycles of walk.
+the walker takes it, both accumulate ports accept nothing. The walker waits
+until the accumulates that occupy the skid buffers after that edge have been
+granted, latches the bounds of the selected region and starts. It walks the
+rows from ``LOWER[8:2]`` to ``UPPER[8:2]`` (``[6:2]`` for the integer
+region), one row of every bank per cycle, and sends each bank a clear
+operation for the row when the index ``row * 4 + bank`` is in bounds. A full
+wide region takes 128 cycles and a full integer region 32. No accumulate or
+writeback read is granted while the walk runs.
+
+The skid buffers' ready registers open again when the walk is four rows from
+its last, and each port then takes one accumulate until the walk ends. That
+accumulate waits at most three cycles of walk and is then granted behind at
+most two reads and the other port, as in any busy cycle, so a core reset loses
+it only inside the window of the Geoduck-ARF Interface Specification,
+section 7.2. An accumulate never waits in a skid buffer through a whole walk.
+A clear therefore stalls both accumulate ports for up to 128 cycles. With one
+port offering in every cycle the stall is 126 cycles, and each cycle of drain
+beyond the third adds one.
 
 Every APB write waits while a clear runs. A clear therefore uses the bounds in
 force when its CLEAR write was made, and a second CLEAR write waits and then
@@ -392,8 +398,8 @@ those rules by the following mechanisms.
 * A writeback read has priority over an accumulate in its bank, and the bank
   applies operations in the order it takes them, with full forwarding.
 * A clear waits for the skid entries occupied after its request's edge,
-  closes both accumulate ports until its walk ends, and holds off
-  accumulates, writeback reads and APB writes while it runs.
+  closes both accumulate ports until four rows before its walk ends, and
+  holds off accumulates, writeback reads and APB writes while it runs.
 
 6 Interfaces
 ============

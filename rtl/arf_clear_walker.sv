@@ -13,6 +13,7 @@ module arf_clear_walker (
   output logic       clear_accept,
   output logic       clear_busy,
   output logic       accept_stop,
+  output logic       accept_one,
 
   // Region bounds
   input  logic [8:0] wide_lower,
@@ -46,6 +47,7 @@ module arf_clear_walker (
   logic       draining_next;
   logic       walking_next;
   logic       final_row;
+  logic       walk_ending;
   logic [8:0] lower;
   logic [8:0] upper;
   logic [3:0] first_mask;
@@ -84,11 +86,16 @@ module arf_clear_walker (
   // Accumulates ahead of the clear
   // --------------------------------------------------------------------------
 
-  // The ports accept nothing from the edge that starts the drain until the
-  // walk ends. An accumulate accepted behind the drain would otherwise wait
-  // in its skid buffer through the whole walk, and a core reset in that time
-  // would lose it. The accumulate accepted at that edge is drained as well.
-  assign accept_stop = draining_next | walking_next;
+  // The ports accept nothing from the edge that starts the drain until four
+  // rows before the walk's last. An accumulate accepted behind the drain would
+  // otherwise wait in its skid buffer through the whole walk, and a core
+  // reset in that time would lose it. The accumulate accepted at that edge is
+  // drained as well. Near the end each port takes one accumulate, which
+  // waits out at most four rows and is then granted behind at most two reads
+  // and the other port, as it would be in any busy cycle.
+  assign walk_ending = walking & ((end_row - walk_row) <= 7'd4);
+  assign accept_stop = draining_next | (walking_next & !walk_ending);
+  assign accept_one  = walking_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -8,6 +8,7 @@ module arf_skid_buffer (
   input  logic         run,
   input  logic         test_mode,
   input  logic         accept_stop,
+  input  logic         accept_one,
 
   // Accumulate port
   input  logic         in_valid,
@@ -99,7 +100,7 @@ module arf_skid_buffer (
     end else begin
       valid0  <= valid0_next;
       valid1  <= valid1_next;
-      ready_q <= !valid1_next & !accept_stop;
+      ready_q <= !valid1_next & !accept_stop & !(accept_one & valid0_next);
     end
   end
 

@@ -97,6 +97,7 @@ module geoduck_arf #(
 
   // Clear walk
   logic                        accept_stop;
+  logic                        accept_one;
   logic                        walk_active;
   logic [3:0]                  walk_bank;
   logic                        walk_region;
@@ -208,6 +209,7 @@ module geoduck_arf #(
     .head_grant   (head_grant[0]),
     .oob_event    (port_oob_event[0]),
     .accept_stop  (accept_stop),
+    .accept_one   (accept_one),
     .push         (port_push[0]),
     .pop          (port_pop[0]),
     .held         (port_held[0]),
@@ -240,6 +242,7 @@ module geoduck_arf #(
     .head_grant   (head_grant[1]),
     .oob_event    (port_oob_event[1]),
     .accept_stop  (accept_stop),
+    .accept_one   (accept_one),
     .push         (port_push[1]),
     .pop          (port_pop[1]),
     .held         (port_held[1]),
@@ -264,6 +267,7 @@ module geoduck_arf #(
     .clear_accept  (clear_accept),
     .clear_busy    (clear_busy),
     .accept_stop   (accept_stop),
+    .accept_one    (accept_one),
     .wide_lower    (cfg_wide_lower),
     .wide_upper    (cfg_wide_upper),
     .int_lower     (cfg_int_lower),
