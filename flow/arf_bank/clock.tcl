@@ -52,9 +52,11 @@ estimate_parasitics -placement
 # Slew
 # ----------------------------------------------------------------------------
 
-# The bank_rst_n port register sat 87 um from its leaf buffer, at 63.9 ps
-# of clock slew (run S9)
-clock_tree::split_far_sinks 70 BUFx8_ASAP7_75t_L
+# A register far from its leaf buffer sees a long wire and a slow edge. The
+# bank_rst_n port register read 63.9 ps of clock slew at 87 um (run S9), and
+# u_ctrl.ret_valid 60.3 ps at SS at 69.4 um from a BUFx24 (run R44), so every
+# register more than 50 um from its driver moves behind a buffer of its own
+clock_tree::split_far_sinks 50 BUFx8_ASAP7_75t_L
 global_connect
 detailed_placement
 estimate_parasitics -placement
