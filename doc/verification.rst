@@ -13,6 +13,13 @@ the window of accumulates around a core reset in section 7.2), the scoreboard
 accepts every allowed outcome and nothing else. The banks are tested where
 they stand.
 
+The test tasks run in a class, and Verilator 5.046 does not re-evaluate the
+design's continuous assignments on a write made from a class method until a
+clock edge that they depend on. Every input therefore reaches the design
+through a copy that a module process makes 50 ps after each falling clock
+edge. Without it, an APB access started one ``pclk`` cycle later in the RTL
+simulation than in the netlist simulation and in the design.
+
 The runs are listed in the following table. A run may hold several tests,
 separated by commas, which run one after the other in one simulation.
 Together the runs take about 5 s of simulation time.
@@ -33,7 +40,10 @@ Run                          Stimulus
                              beyond the 33-bit range
 ``+test=backpressure``       a full staging queue, random ``wbrow_ready``, held row outputs
 ``+test=reset_core``         core reset in mid-traffic at minimum length, from random starts,
-                             an access in the first cycle after it
+                             an access in the first cycle after it; then INT_BOUNDS reads cut
+                             by a core reset 2 to 14 cycles into their access phase, each
+                             followed by a writeback of an index that only the reset bounds
+                             hold
 ``+test=reset_apb``          APB reset in each cycle of an APB-to-core transfer, and with a
                              held access and a slow core clock
 ``+test=reset_both``         both resets together, released in either order, and a core
@@ -42,11 +52,15 @@ Run                          Stimulus
 ``+test=wb_cadence``         both ports on other rows of the bank being read in every cycle,
                              back-to-back requests of counts 1 to 4; rows counted over 1,000
                              steady cycles for each count, at most one from 1,000 divided by the cadence
-``+test=clear_reset``        an accumulate accepted after ``pready`` of a CLEAR write, then
-                             a core reset 40 cycles later; the index must read it back. The
-                             longest stall of ``acc0_ready`` around a clear is printed and
-                             bounded by the edge that takes the command and the 128-row walk,
-                             and a CLEAR that clears nothing may stall it for one cycle
+``+test=clear_reset``        the longest stall of ``acc0_ready`` through a clear of the wide
+                             region with port 0 offering in every cycle, at most 128 cycles,
+                             and its one accept in the walk's last four cycles; with both
+                             ports offering to one bank, at most 129; an accumulate accepted
+                             after ``pready`` of a CLEAR write, then a core reset 40 cycles
+                             later; one accepted in the last rows of the walk behind port 1
+                             and a writeback on its bank, then a core reset 9 cycles later;
+                             each index must read its value back. A CLEAR that clears nothing
+                             may stall the port for one cycle
 ============================ ================================================================
 
 The sign-off command takes at most 12 runs, so two pairs of tests share a
@@ -335,10 +349,11 @@ The top-level testbench does not reach mutant 104 of the bank's control draw
 not checked for the lane port, operand and copy gates or the return gate,
 and it is checked only as far as the register file pins show it, not at the
 gates' own pins. The idle-power check propagates activity without glitches.
-Runs of ``+test=random`` with seeds 2 and 6 fail on the reference model: a
-STATUS read that spans a core reset may return the value from before the
-reset (Geoduck-ARF Interface Specification, section 7.2), and the model
-accepts only a value set after it. Sign-off runs seed 1, which passes, and
-the model has not been corrected. Results
+Sign-off runs ``+test=random`` with seed 1 alone. Seeds 1 to 30 pass on
+the RTL, and seeds 2 to 30 have not been run on the netlists. The testbench
+cannot see whether the core took a CLEAR written across a core reset before
+the reset acted, so it gives the ready outputs the walk's rows to rise in
+either case, and no directed test writes CLEAR during a core reset or reads
+STATUS across one. Results
 of the own checks on the final layout are given in the run record, with the
 run that made them.

@@ -344,6 +344,7 @@ package arf_ref_pkg;
     longint        sticky_from [2];
     longint        sticky_to [2];
     longint        reset_edges[$];
+    logic [1:0]    sticky_at_reset[$];
 
     int accumulates;
     int rows_compared;
@@ -777,6 +778,26 @@ package arf_ref_pkg;
       return 1'b0;
     endfunction
 
+    // Rows of the longest walk that a CLEAR write can still start after the
+    // last core reset. A CLEAR begun by check_edge that had not completed when
+    // that reset began may be performed after it, with the reset bounds.
+    function int clear_rows_after_reset(longint check_edge);
+      longint reset_edge;
+      int     region;
+      int     rows;
+      rows = 0;
+      if (reset_edges.size() == 0) return 0;
+      reset_edge = reset_edges[reset_edges.size()-1];
+      foreach (clears[c]) begin
+        region = clears[c].region;
+        if (clears[c].start_edge <= check_edge && clears[c].done_edge >= reset_edge &&
+            walk_rows(region, register_reset(REG_WIDE_BOUNDS + region)) > rows) begin
+          rows = walk_rows(region, register_reset(REG_WIDE_BOUNDS + region));
+        end
+      end
+      return rows;
+    endfunction
+
     // Accumulates accepted shortly before a bounds change may be checked after it
     function void bounds_lookback(int region, logic [31:0] new_bounds, longint start_edge);
       logic [31:0] old_bounds[$];
@@ -909,6 +930,26 @@ package arf_ref_pkg;
       return 1'b0;
     endfunction
 
+    // Events since the bit was last cleared
+    function bit sticky_may_set(int b, longint done_edge);
+      if (b == 1 && pending_row_out_of_bounds(done_edge)) return 1'b1;
+      for (int j = 0; j < sticky[b].size(); j++) begin
+        if (sticky[b][j].latest > sticky_from[b] && sticky[b][j].earliest <= done_edge) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // A STATUS read that the core performed before a core reset acted returns
+    // the sticky bits from before the reset (Geoduck-ARF Interface
+    // Specification, section 7.2), so each reset keeps the bits that may have
+    // been set then.
+    function bit sticky_set_before_reset(int b, longint start_edge, longint done_edge);
+      foreach (reset_edges[k]) begin
+        if (start_edge <= reset_edges[k] + RESET_ACTS && reset_edges[k] <= done_edge && sticky_at_reset[k][b]) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     function bit apb_read(int register_index, logic [31:0] data, bit error, longint start_edge, longint done_edge);
       logic [31:0] possible[$];
       bit          found;
@@ -940,8 +981,10 @@ package arf_ref_pkg;
                                 possible[possible.size()-1]);
             return 1'b0;
           end
-          // The read settles a value that was left open by a reset
-          if (!write_open[register_index]) begin
+          // The read settles a value that was left open by a reset. A read
+          // across a core reset settles nothing, because it may return the
+          // value from before the reset.
+          if (!write_open[register_index] && !reset_between(start_edge, done_edge)) begin
             for (int k = 0; k < records[register_index].size(); k++) begin
               if (records[register_index][k].to_edge == FOREVER && records[register_index][k].value != data) begin
                 records[register_index][k].to_edge = done_edge;
@@ -975,10 +1018,9 @@ package arf_ref_pkg;
           end
 
           for (int b = 0; b < 2; b++) begin
-            may_set  = (b == 1) && pending_row_out_of_bounds(done_edge);
+            may_set  = sticky_may_set(b, done_edge) || sticky_set_before_reset(b, start_edge, done_edge);
             must_set = 1'b0;
             for (int j = 0; j < sticky[b].size(); j++) begin
-              if (sticky[b][j].latest > sticky_from[b] && sticky[b][j].earliest <= done_edge) may_set = 1'b1;
               if (sticky[b][j].certain && sticky[b][j].earliest > sticky_to[b] && sticky[b][j].latest < start_edge) begin
                 must_set = 1'b1;
               end
@@ -1007,8 +1049,14 @@ package arf_ref_pkg;
     function void core_reset_begin(longint first_edge);
       reg_record_t record;
       longint      busy_end;
+      logic [1:0]  sticky_before;
 
+      // Sticky bits before the reset
+      for (int b = 0; b < 2; b++) begin
+        sticky_before[b] = sticky_may_set(b, first_edge + RESET_ACTS);
+      end
       reset_edges.push_back(first_edge);
+      sticky_at_reset.push_back(sticky_before);
 
       // Accumulates accepted just before the reset may be lost
       foreach (acc_log[j]) begin
@@ -1098,6 +1146,7 @@ package arf_ref_pkg;
 
       while (reset_edges.size() > 0 && reset_edges[0] < now - 4 * HISTORY) begin
         void'(reset_edges.pop_front());
+        void'(sticky_at_reset.pop_front());
       end
     endfunction
 

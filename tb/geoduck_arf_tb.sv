@@ -15,10 +15,24 @@ module geoduck_arf_tb;
   localparam longint WATCHDOG_EDGES = 100000;
   localparam longint STALL_EDGES    = 3000;
   localparam int     APB_WAIT_LIMIT = 1000;
+  localparam real    DRIVE_DELAY_NS = 0.05;
 
-  // The edge that takes a CLEAR command and a full 128-row walk, with no
-  // accumulate left to drain
-  localparam int     CLEAR_STALL    = 129;
+  // Longest run of acc0_ready at 0 through a clear of the full wide region,
+  // with nothing else running
+  localparam int     CLEAR_STALL    = 128;
+
+  // Last rows of a walk, in which each port takes one accumulate
+  localparam int     CLEAR_OPEN_ROWS = 4;
+
+  // Stall through that clear with both ports offering to one bank. Up to
+  // four accumulates then wait in the two-entry skid buffers (Geoduck-ARF
+  // Specification, section 5.1), the bank takes one per cycle, and each drain
+  // cycle beyond the third adds one (Geoduck-ARF Interface Specification,
+  // section 5).
+  localparam int     SKID_ENTRIES      = 2;
+  localparam int     FREE_DRAIN_CYCLES = 3;
+  localparam int     SHARED_BANK_DRAIN = 2 * SKID_ENTRIES;
+  localparam int     SHARED_BANK_STALL = CLEAR_STALL + SHARED_BANK_DRAIN - FREE_DRAIN_CYCLES;
 
   typedef enum int {
     DRIVE_MANUAL,
@@ -98,38 +112,85 @@ module geoduck_arf_tb;
 
   logic [19:0]  scan_out;
 
+  // Port drive. The bench tasks run in a class, and Verilator 5.046 does not
+  // re-evaluate the design's continuous assignments on a write made from a
+  // class method until a clock edge that they depend on, so an APB access
+  // would start a pclk cycle late. Every input therefore reaches the design
+  // through a copy that a module process makes 50 ps after each falling
+  // clock edge, at which the bench changes its inputs.
+  logic         port_rst_n                = 1'b0;
+  logic         port_presetn              = 1'b0;
+  logic         port_acc_valid        [2] = '{1'b0, 1'b0};
+  logic [8:0]   port_acc_index        [2] = '{9'h0, 9'h0};
+  logic         port_acc_mode         [2] = '{1'b0, 1'b0};
+  logic [7:0]   port_acc_mask         [2] = '{8'h0, 8'h0};
+  logic [511:0] port_acc_addend       [2] = '{512'h0, 512'h0};
+  logic         port_wbreq_valid          = 1'b0;
+  logic [8:0]   port_wbreq_base           = 9'h0;
+  logic [8:0]   port_wbreq_stride         = 9'h0;
+  logic [6:0]   port_wbreq_count          = 7'h0;
+  logic         port_wbreq_mode           = 1'b0;
+  logic         port_wbrow_ready          = 1'b0;
+  logic         port_psel                 = 1'b0;
+  logic         port_penable              = 1'b0;
+  logic         port_pwrite               = 1'b0;
+  logic [11:0]  port_paddr                = 12'h0;
+  logic [31:0]  port_pwdata               = 32'h0;
+
+  always @(negedge clk or negedge pclk) begin : port_drive
+    #(DRIVE_DELAY_NS);
+    port_rst_n        = rst_n;
+    port_presetn      = presetn;
+    port_acc_valid    = acc_valid;
+    port_acc_index    = acc_index;
+    port_acc_mode     = acc_mode;
+    port_acc_mask     = acc_mask;
+    port_acc_addend   = acc_addend;
+    port_wbreq_valid  = wbreq_valid;
+    port_wbreq_base   = wbreq_base;
+    port_wbreq_stride = wbreq_stride;
+    port_wbreq_count  = wbreq_count;
+    port_wbreq_mode   = wbreq_mode;
+    port_wbrow_ready  = wbrow_ready;
+    port_psel         = psel;
+    port_penable      = penable;
+    port_pwrite       = pwrite;
+    port_paddr        = paddr;
+    port_pwdata       = pwdata;
+  end
+
   geoduck_arf dut (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (port_rst_n),
     .pclk         (pclk),
-    .presetn      (presetn),
-    .acc0_valid   (acc_valid[0]),
+    .presetn      (port_presetn),
+    .acc0_valid   (port_acc_valid[0]),
     .acc0_ready   (acc0_ready),
-    .acc0_index   (acc_index[0]),
-    .acc0_mode    (acc_mode[0]),
-    .acc0_mask    (acc_mask[0]),
-    .acc0_addend  (acc_addend[0]),
-    .acc1_valid   (acc_valid[1]),
+    .acc0_index   (port_acc_index[0]),
+    .acc0_mode    (port_acc_mode[0]),
+    .acc0_mask    (port_acc_mask[0]),
+    .acc0_addend  (port_acc_addend[0]),
+    .acc1_valid   (port_acc_valid[1]),
     .acc1_ready   (acc1_ready),
-    .acc1_index   (acc_index[1]),
-    .acc1_mode    (acc_mode[1]),
-    .acc1_mask    (acc_mask[1]),
-    .acc1_addend  (acc_addend[1]),
-    .wbreq_valid  (wbreq_valid),
+    .acc1_index   (port_acc_index[1]),
+    .acc1_mode    (port_acc_mode[1]),
+    .acc1_mask    (port_acc_mask[1]),
+    .acc1_addend  (port_acc_addend[1]),
+    .wbreq_valid  (port_wbreq_valid),
     .wbreq_ready  (wbreq_ready),
-    .wbreq_base   (wbreq_base),
-    .wbreq_stride (wbreq_stride),
-    .wbreq_count  (wbreq_count),
-    .wbreq_mode   (wbreq_mode),
+    .wbreq_base   (port_wbreq_base),
+    .wbreq_stride (port_wbreq_stride),
+    .wbreq_count  (port_wbreq_count),
+    .wbreq_mode   (port_wbreq_mode),
     .wbrow_valid  (wbrow_valid),
-    .wbrow_ready  (wbrow_ready),
+    .wbrow_ready  (port_wbrow_ready),
     .wbrow_data   (wbrow_data),
     .wbrow_last   (wbrow_last),
-    .psel         (psel),
-    .penable      (penable),
-    .pwrite       (pwrite),
-    .paddr        (paddr),
-    .pwdata       (pwdata),
+    .psel         (port_psel),
+    .penable      (port_penable),
+    .pwrite       (port_pwrite),
+    .paddr        (port_paddr),
+    .pwdata       (port_pwdata),
     .prdata       (prdata),
     .pready       (pready),
     .pslverr      (pslverr),
@@ -151,6 +212,7 @@ module geoduck_arf_tb;
   bit           in_core_reset       = 1'b0;
   bit           in_row_reset        = 1'b0;
   int           release_accepts [3] = '{0, 0, 0};
+  longint       ready_deadline [2]  = '{0, 0};
   bit           row_held            = 1'b0;
   logic [255:0] held_data           = '0;
   logic         held_last           = 1'b0;
@@ -190,8 +252,10 @@ module geoduck_arf_tb;
   // rising edge, before the design's registers update.
   always @(posedge clk) begin : core_monitor
     bit accepted [2];
+    bit acc_ready [2];
     bit request_taken;
     bit row_taken;
+    int clear_rows;
 
     edge_count++;
     model.now = edge_count;
@@ -203,6 +267,7 @@ module geoduck_arf_tb;
       rst_low_edges++;
       if (rst_low_edges == 1) begin
         rst_high_edges = 0;
+        ready_deadline = '{0, 0};
         model.core_reset_begin(edge_count);
       end
       if (rst_low_edges == 5) begin
@@ -220,6 +285,8 @@ module geoduck_arf_tb;
     in_core_reset = (rst_low_edges >= 4) || (rst_high_edges >= 1 && rst_high_edges <= 2);
     in_row_reset  = (rst_low_edges >= 5) || (rst_high_edges >= 1 && rst_high_edges <= 2);
 
+    acc_ready[0]  = acc0_ready;
+    acc_ready[1]  = acc1_ready;
     accepted[0]   = acc_valid[0] && acc0_ready;
     accepted[1]   = acc_valid[1] && acc1_ready;
     request_taken = wbreq_valid && wbreq_ready;
@@ -231,10 +298,27 @@ module geoduck_arf_tb;
         fail($sformatf("core in reset (rst_n low %0d edges, high %0d) but acc0_ready %0d acc1_ready %0d wbreq_ready %0d wbrow_valid %0d",
                        rst_low_edges, rst_high_edges, acc0_ready, acc1_ready, wbreq_ready, wbrow_valid));
       end
+
+      // A CLEAR written across the reset may be taken as the core leaves it,
+      // and its walk then holds the accumulate ports low (Geoduck-ARF
+      // Interface Specification, section 7.2), so they get one more edge per
+      // row of that walk to rise.
       if (rst_high_edges == 9) begin
-        if (release_accepts[0] == 0 && !acc0_ready) fail("acc0_ready still low 8 edges after rst_n rose");
-        if (release_accepts[1] == 0 && !acc1_ready) fail("acc1_ready still low 8 edges after rst_n rose");
+        clear_rows = model.clear_rows_after_reset(edge_count);
+        for (int p = 0; p < 2; p++) begin
+          if (release_accepts[p] == 0 && !acc_ready[p]) begin
+            if (clear_rows == 0) fail($sformatf("acc%0d_ready still low 8 edges after rst_n rose", p));
+            ready_deadline[p] = edge_count + clear_rows;
+          end
+        end
         if (release_accepts[2] == 0 && !wbreq_ready) fail("wbreq_ready still low 8 edges after rst_n rose");
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (acc_ready[p]) ready_deadline[p] = 0;
+        if (ready_deadline[p] > 0 && edge_count >= ready_deadline[p]) begin
+          fail($sformatf("acc%0d_ready still low %0d edges after rst_n rose, beyond the walk of a CLEAR written across the core reset",
+                         p, rst_high_edges - 1));
+        end
       end
 
       // With at most one request held by the sequencer it can take another
@@ -1668,6 +1752,64 @@ module geoduck_arf_tb;
       if (data != CONFIG_RESET) fail($sformatf("CONFIG reads %h after a core reset", data));
     endtask
 
+    // Resets the core after it has performed an INT_BOUNDS read but before
+    // pready. The read may then return the bounds from before the reset, while
+    // the writeback after it must use the reset bounds.
+    task bounds_read_across_reset(int first_delay, int last_delay);
+      logic [511:0] addend;
+      logic [255:0] expected;
+      logic [31:0]  data;
+      bit           completed;
+      longint       setup_edge;
+      longint       low_edge;
+      longint       done_edge;
+      longint       rows;
+      int           stale_reads;
+
+      // Known value at integer index 70
+      clear_region(REGION_INT);
+      for (int l = 0; l < LANES; l++) addend[64*l +: 64] = 64'(700 + l);
+      for (int l = 0; l < LANES; l++) expected[32*l +: 32] = 32'(700 + l);
+      push_acc(0, 70, REGION_INT, 8'hFF, addend, 0);
+      wait_quiet();
+
+      stale_reads = 0;
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
+        reg_write(ADDR_INT_BOUNDS, make_bounds(0, 47));
+
+        // Read cut by a core reset
+        @(negedge pclk);
+        setup_edge = edge_count;
+        fork
+          apb_access(1'b0, ADDR_INT_BOUNDS, 32'h0, data, completed);
+          begin
+            while (!penable) @(negedge clk);
+            repeat (delay) @(negedge clk);
+            rst_n    = 1'b0;
+            low_edge = edge_count + 1;
+            repeat (8) @(negedge clk);
+            rst_n = 1'b1;
+          end
+        join
+        if (!completed) fail("reset_core: INT_BOUNDS read across a core reset was abandoned");
+        done_edge = setup_edge + apb_access_edges;
+        $display("reset_core: rst_n low from edge %0d, %0d cycles into an INT_BOUNDS read that returned %h at edge %0d",
+                 low_edge, delay, data, done_edge);
+        if (data == make_bounds(0, 47) && done_edge >= low_edge) stale_reads++;
+
+        // Index 70 is in bounds again
+        rows = row_total;
+        push_wb(70, 1, 1, REGION_INT, 0);
+        wait_quiet();
+        if (row_total != rows + 1) fail($sformatf("reset_core: %0d rows for a one-row writeback", row_total - rows));
+        if (last_row_data != expected) begin
+          fail($sformatf("reset_core: index 70 reads %h after the core reset, expected %h", last_row_data, expected));
+        end
+      end
+
+      if (stale_reads == 0) fail("reset_core: no INT_BOUNDS read across a core reset returned the bounds from before it");
+    endtask
+
     task test_reset_core();
       int length;
 
@@ -1699,6 +1841,8 @@ module geoduck_arf_tb;
           check_region(REGION_INT);
         end
       end
+
+      bounds_read_across_reset(2, 14);
     endtask
 
     // ==========================================================================
@@ -2032,21 +2176,26 @@ module geoduck_arf_tb;
     // Test: core reset during a clear
     // ==========================================================================
 
-    bit watch_on        = 1'b0;
-    int ready_low_most  = 0;
-    int ready_low_total = 0;
+    bit watch_on            = 1'b0;
+    int ready_low_most [2]  = '{0, 0};
+    int ready_low_total [2] = '{0, 0};
 
-    // Longest run and count of falling edges with acc0_ready low, while
-    // watch_on is 1
+    // Longest run and count of falling edges with each port's ready low,
+    // while watch_on is 1
     task watch_ready();
-      int low_run;
-      low_run         = 0;
-      ready_low_most  = 0;
-      ready_low_total = 0;
+      int low_run [2];
+      bit ready [2];
+      low_run         = '{0, 0};
+      ready_low_most  = '{0, 0};
+      ready_low_total = '{0, 0};
       while (watch_on) begin
-        low_run = acc0_ready ? 0 : low_run + 1;
-        if (!acc0_ready) ready_low_total++;
-        if (low_run > ready_low_most) ready_low_most = low_run;
+        ready[0] = acc0_ready;
+        ready[1] = acc1_ready;
+        for (int p = 0; p < 2; p++) begin
+          low_run[p] = ready[p] ? 0 : low_run[p] + 1;
+          if (!ready[p]) ready_low_total[p]++;
+          if (low_run[p] > ready_low_most[p]) ready_low_most[p] = low_run[p];
+        end
         @(negedge clk);
       end
     endtask
@@ -2068,8 +2217,16 @@ module geoduck_arf_tb;
       longint       low_edge;
       longint       accepts;
       longint       rows;
+      longint       record_end;
+      longint       walk_accept_edge;
+      longint       reopen_edge;
+      int           first_gap;
+      int           last_gap;
+      int           walk_accepts;
       int           busy_stall;
+      int           shared_stall [2];
       int           idle_stall;
+      int           bank;
 
       clear_region(REGION_WIDE);
       clear_region(REGION_INT);
@@ -2081,15 +2238,78 @@ module geoduck_arf_tb;
       acc_drive[1]         = DRIVE_SCRIPT;
       wb_drive             = DRIVE_SCRIPT;
       cycles(20);
+      clear_traces();
+      trace_on = 1'b1;
       start_watch();
       clear_region(REGION_WIDE);
       cycles(10);
       watch_on   = 1'b0;
-      busy_stall = ready_low_most;
+      trace_on   = 1'b0;
+      record_end = edge_count;
+      busy_stall = ready_low_most[0];
       stop_traffic();
       default_random_settings();
       $display("clear_reset: acc0_ready low for %0d cycles in a row through a 128-row clear, port 0 offering every cycle",
                busy_stall);
+      if (busy_stall > CLEAR_STALL) begin
+        fail($sformatf("clear_reset: a 128-row clear held acc0_ready low for %0d cycles in a row with port 0 offering every cycle, more than %0d",
+                       busy_stall, CLEAR_STALL));
+      end
+
+      // Accept in the last rows of that walk. Port 0 offers in every cycle,
+      // so each gap between its accept edges is a run of acc0_ready low. The
+      // first gap opens at the CLEAR command and the last closes with the
+      // first accept after the walk, so every accept between the two gaps
+      // was taken during the walk.
+      first_gap = -1;
+      last_gap  = -1;
+      for (int j = 0; j + 1 < acc_trace[0].size(); j++) begin
+        if (acc_trace[0][j+1].edge_no - acc_trace[0][j].edge_no > 1) begin
+          if (first_gap < 0) first_gap = j;
+          last_gap = j;
+        end
+      end
+      walk_accepts = last_gap - first_gap;
+      if (first_gap < 0 || acc_trace[0][acc_trace[0].size()-1].edge_no != record_end) begin
+        fail("clear_reset: port 0 did not stall and then accept in every cycle again through a 128-row clear");
+      end else if (walk_accepts == 0) begin
+        fail("clear_reset: port 0 accepted no accumulate on its own in the last rows of a 128-row clear");
+      end else begin
+        walk_accept_edge = acc_trace[0][first_gap+1].edge_no;
+        reopen_edge      = acc_trace[0][last_gap+1].edge_no;
+        $display("clear_reset: port 0 accepted at edge %0d in the walk and again from edge %0d after it, %0d cycles apart, limit %0d",
+                 walk_accept_edge, reopen_edge, reopen_edge - walk_accept_edge, CLEAR_OPEN_ROWS);
+        if (walk_accepts > 1) begin
+          fail($sformatf("clear_reset: port 0 accepted %0d accumulates during the walk of a 128-row clear, more than one",
+                         walk_accepts));
+        end
+        if (reopen_edge - walk_accept_edge > CLEAR_OPEN_ROWS) begin
+          fail($sformatf("clear_reset: port 0 accepted at edge %0d in a 128-row clear, %0d cycles before its first accept after the walk at edge %0d, more than %0d",
+                         walk_accept_edge, reopen_edge - walk_accept_edge, reopen_edge, CLEAR_OPEN_ROWS));
+        end
+      end
+
+      // Stall with both ports on one bank
+      bank = $urandom_range(0, 3);
+      random_traffic(100, 0, 0, 0, 0, 100);
+      random_bank = '{bank, bank};
+      wb_drive    = DRIVE_SCRIPT;
+      cycles(20);
+      start_watch();
+      clear_region(REGION_WIDE);
+      cycles(10);
+      watch_on     = 1'b0;
+      shared_stall = ready_low_most;
+      stop_traffic();
+      default_random_settings();
+      $display("clear_reset: acc0_ready low for %0d and acc1_ready for %0d cycles in a row through a 128-row clear, both ports offering every cycle to bank %0d, limit %0d",
+               shared_stall[0], shared_stall[1], bank, SHARED_BANK_STALL);
+      for (int p = 0; p < 2; p++) begin
+        if (shared_stall[p] > SHARED_BANK_STALL) begin
+          fail($sformatf("clear_reset: a 128-row clear held acc%0d_ready low for %0d cycles in a row with both ports offering every cycle to bank %0d, more than %0d",
+                         p, shared_stall[p], bank, SHARED_BANK_STALL));
+        end
+      end
 
       // Accumulate during the walk
       for (int l = 0; l < LANES; l++) addend[64*l +: 64] = 64'd1000;
@@ -2108,7 +2328,7 @@ module geoduck_arf_tb;
       accept_edge = edge_count;
       cycles(39);
       watch_on   = 1'b0;
-      idle_stall = ready_low_most;
+      idle_stall = ready_low_most[0];
 
       $display("clear_reset: CLEAR write from edge %0d to %0d, accumulate offered at edge %0d and accepted at edge %0d",
                setup_edge, offer_edge, offer_edge + 1, accept_edge);
@@ -2143,6 +2363,54 @@ module geoduck_arf_tb;
                        idle_stall, CLEAR_STALL));
       end
 
+      // Accumulate in the last rows of the walk. One request from each port
+      // to bank 1 at the same edge first moves the round robin on, so that
+      // port 1 can be granted ahead of port 0 after the walk.
+      clear_region(REGION_INT);
+      push_acc(0, 4 * 70 + 1, REGION_WIDE, 8'hFF, random_addend(REGION_WIDE), 0);
+      push_acc(1, 4 * 71 + 1, REGION_WIDE, 8'hFF, random_addend(REGION_WIDE), 0);
+      wait_quiet();
+      for (int l = 0; l < LANES; l++) addend[64*l +: 64] = 64'd2000;
+      accepts = acc_total[0];
+      @(negedge pclk);
+      setup_edge = edge_count;
+      reg_write(ADDR_CLEAR, 32'(REGION_WIDE));
+      offer_edge = edge_count;
+      push_acc(0, 9, REGION_INT, 8'hFF, addend, 0);
+
+      // Port 1 and a writeback on bank 1 delay the grant to index 9
+      for (int c = 0; c < 12; c++) push_acc(1, 4 * (40 + c) + 1, REGION_WIDE, 8'hFF, random_addend(REGION_WIDE), 0);
+      push_wb(4 * 60 + 1, 4, 4, REGION_WIDE, 0);
+      while (acc_total[0] == accepts) begin
+        @(negedge clk);
+        if (edge_count - offer_edge > 400) fail("clear_reset: port 0 never accepted the accumulate to index 9");
+      end
+      accept_edge = edge_count;
+
+      // Core reset sampled at the ninth edge after the accept. The accept is
+      // then just outside the 8 cycles before rst_n falls in which an
+      // accumulate may be lost (Geoduck-ARF Interface Specification, section 7.2).
+      cycles(8);
+      rst_n    = 1'b0;
+      low_edge = edge_count + 1;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+      $display("clear_reset: CLEAR write from edge %0d to %0d, accumulate offered at edge %0d and accepted at edge %0d, rst_n low from edge %0d",
+               setup_edge, offer_edge, offer_edge + 1, accept_edge, low_edge);
+
+      // Index 9 reads 2000 in every lane
+      wait_quiet();
+      rows = row_total;
+      push_wb(9, 1, 1, REGION_INT, 0);
+      wait_quiet();
+      if (row_total != rows + 1) fail($sformatf("clear_reset: %0d rows for a one-row writeback", row_total - rows));
+      for (int l = 0; l < LANES; l++) expected[32*l +: 32] = 32'd2000;
+      if (last_row_data != expected) begin
+        fail($sformatf("clear_reset: index 9 reads %h after the core reset, expected 2000 in every lane (accepted at edge %0d, rst_n low from edge %0d)",
+                       last_row_data, accept_edge, low_edge));
+      end
+      $display("clear_reset: index 9 reads 2000 in every lane after the core reset 9 edges after the accept");
+
       // A CLEAR that clears nothing stalls the idle ports for one cycle
       reg_write(ADDR_WIDE_BOUNDS, make_bounds(6, 5));
       @(negedge clk);
@@ -2152,10 +2420,10 @@ module geoduck_arf_tb;
       watch_on = 1'b0;
       @(negedge clk);
       reg_write(ADDR_WIDE_BOUNDS, WIDE_BOUNDS_RESET);
-      $display("clear_reset: acc0_ready low for %0d cycles in all through a CLEAR that clears nothing", ready_low_total);
-      if (ready_low_total > 1) begin
+      $display("clear_reset: acc0_ready low for %0d cycles in all through a CLEAR that clears nothing", ready_low_total[0]);
+      if (ready_low_total[0] > 1) begin
         fail($sformatf("clear_reset: a CLEAR that clears nothing held acc0_ready low for %0d cycles, more than 1",
-                       ready_low_total));
+                       ready_low_total[0]));
       end
     endtask
 
