@@ -261,9 +261,9 @@ O11 a second CLEAR write while a clear runs          waits as in O10, then runs 
 === ================================================ =========================================================
 
 From the edge at which the core takes a CLEAR command, the accumulate ports
-accept nothing until four rows before the last row of its walk. From then
-until the walk has finished each port accepts one accumulate, which is granted
-after the walk. No accumulate or writeback read is granted while the walk runs.
+accept nothing until the last four cycles of its walk, one cycle for each row.
+In those four cycles each port accepts one accumulate, which is granted after
+the walk. No accumulate or writeback read is granted while the walk runs.
 A clear therefore stalls both accumulate ports for up to 128 cycles. The walk
 starts once the accumulates accepted before the command have been granted.
 Each cycle of that drain beyond the third, spent behind writeback reads or on

@@ -348,12 +348,12 @@ operation for the row when the index ``row * 4 + bank`` is in bounds. A full
 wide region takes 128 cycles and a full integer region 32. No accumulate or
 writeback read is granted while the walk runs.
 
-The skid buffers' ready registers open again when the walk is four rows from
-its last, and each port then takes one accumulate until the walk ends. That
-accumulate waits at most three cycles of walk and is then granted behind at
-most two reads and the other port, as in any busy cycle, so a core reset loses
-it only inside the window of the Geoduck-ARF Interface Specification,
-section 7.2. An accumulate never waits in a skid buffer through a whole walk.
+The skid buffers' ready registers open again for the walk's last four
+cycles, and in those cycles each port takes one accumulate. That accumulate
+waits at most three cycles of walk and is then granted behind at most two
+reads and the other port, as in any busy cycle, so a core reset loses it
+only inside the window of the Geoduck-ARF Interface Specification, section
+7.2. An accumulate never waits in a skid buffer through a whole walk.
 A clear therefore stalls both accumulate ports for up to 128 cycles. With one
 port offering in every cycle the stall is 126 cycles, and each cycle of drain
 beyond the third adds one.
@@ -398,7 +398,7 @@ those rules by the following mechanisms.
 * A writeback read has priority over an accumulate in its bank, and the bank
   applies operations in the order it takes them, with full forwarding.
 * A clear waits for the skid entries occupied after its request's edge,
-  closes both accumulate ports until four rows before its walk ends, and
+  closes both accumulate ports until the last four cycles of its walk, and
   holds off accumulates, writeback reads and APB writes while it runs.
 
 6 Interfaces

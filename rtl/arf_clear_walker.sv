@@ -86,13 +86,14 @@ module arf_clear_walker (
   // Accumulates ahead of the clear
   // --------------------------------------------------------------------------
 
-  // The ports accept nothing from the edge that starts the drain until four
-  // rows before the walk's last. An accumulate accepted behind the drain would
+  // The ports accept nothing from the edge that starts the drain until the
+  // walk's last four rows. An accumulate accepted behind the drain would
   // otherwise wait in its skid buffer through the whole walk, and a core
   // reset in that time would lose it. The accumulate accepted at that edge is
-  // drained as well. Near the end each port takes one accumulate, which
-  // waits out at most four rows and is then granted behind at most two reads
-  // and the other port, as it would be in any busy cycle.
+  // drained as well. In the last four rows each port takes one accumulate,
+  // which waits out at most three rows and is then granted behind at most two
+  // reads and the other port, as it would be in any busy cycle. The ready
+  // register is loaded a cycle ahead, so the compare looks one row earlier.
   assign walk_ending = walking & ((end_row - walk_row) <= 7'd4);
   assign accept_stop = draining_next | (walking_next & !walk_ending);
   assign accept_one  = walking_next;
