@@ -197,50 +197,24 @@ idle power are given in the Geoduck-ARF Specification and the run records.
 * ``WB_CONVERTERS`` is set at the first synthesis. With the default of 4 a
   row leaves every second cycle.
 * A clear stalls both accumulate ports for up to 128 cycles, and APB writes
-  wait while it runs.
+  wait while it runs. Each port takes one accumulate in the last four cycles
+  of the walk (Geoduck-ARF Interface Specification, section 5).
 * The FP32 conversion gives no subnormal, infinite or NaN result, because
   ``FP_SCALE`` is limited to -64 to 63.
 * The latency at the ports from a writeback request to its first row is given
   for information only and is not part of the interface.
-* Release 1.0: both levels are signed off by one full run from an empty build folder at
-  commit ``1f2defd`` (sign-off runs S23 and S24, flat timing in both
-  modes). At a release only the design's own bench counts toward the
-  bank's mutants, and the top-level testbench catches 13 of the bank's 20
-  control mutants against a bar of 14. The survivors are clock-gate enable
-  terms and one reset term that the top masks, as listed in the run record
-  of the seventh pass, section 7.
-* The release 1.1 build of commit ``b2afbe3`` (sign-off runs S27 and S28)
-  passes both levels' sign-off and flat timing in both modes, with 5,159
-  hold buffers against release 1.0's 15,982. It is not signed off, because
-  the bank's utilization is 50.48% against 52% at the unchanged outline.
-  Its bank views carry the 30 ps minimum input delay on ``op_*`` and
+* The bank's views carry the 30 ps minimum input delay on ``op_*`` and
   ``rst_n``, so the top's register-launched arrival at those pins must stay
-  at least 30 ps after the bank's mean clock arrival at FF (31.9 ps at
-  worst in R31).
-* The release 1.2 build of commit ``b40b702`` (sign-off runs S30 and S31)
-  is signed off at both levels, with flat timing passing in both modes and
-  every own check passing, the bank's utilization at 52.14%. The top's
-  register-launched arrival at the banks' ``op_*`` and ``rst_n`` reads at
-  least 32.3 ps after the bank's mean clock arrival at FF at the clock step
-  and 33.5 ps routed (``u_bank0/op_addend[220]``), so the 30 ps budget
-  holds.
-* The release 1.3 build of commit ``cd3f466`` (sign-off runs S32 and S33)
-  has release 1.2's RTL, constraints and flow, and its final layouts equal
-  release 1.2's. Both levels pass sign-off. Its release runs passed only
-  because the top-level testbench read the register files' pins from inside
-  the design, against the sign-off bench rule, so that pass is withdrawn.
-* From release 1.4 the register file models are plain behavioural models
-  again, and a parent simulation that reuses them needs no package. The
-  bank clock gate rule is checked by ``make check-gate-rules``, with probes
-  in ``tests/gate_rules`` bound to ``arf_bank`` and to the register file
-  modules.
-* Release 1.5 (commit ``111168a``, sign-off runs S39 and S40) changes what
-  is seen at the ports in two places. A writeback row waits only for the
-  accumulates ahead of its request to its own index, so rows keep their
-  cadence beside busy ports. From the edge at which the core takes a CLEAR
-  command until the walk ends, ``acc0_ready`` and ``acc1_ready`` are 0
-  (Geoduck-ARF Interface Specification, section 5). The bank's ports,
-  budgets and views keep their names and constraints. The release is not
-  signed off: one bank clock pin reads 60.3 ps of slew at SS against 60 ps,
-  and one testbench run fails on the final netlists in the project's own
-  gate rule check, as the README lists.
+  at least 30 ps after the bank's mean clock arrival at FF. That arrival was
+  not read from the build of commit ``3949e8e``.
+* The register file models are plain behavioural models, and a parent
+  simulation that reuses them needs no package. The bank clock gate rule is
+  checked by ``make check-gate-rules``, with probes in ``tests/gate_rules``
+  bound to ``arf_bank`` and to the register file modules. The lane port,
+  operand and copy gates and the return gate are not checked by it.
+* The build of commit ``3949e8e`` (sign-off runs S42 and S43) is
+  signed off at both levels, with flat timing and every own check passing.
+* At a release only the design's own bench counts toward the bank's mutants.
+  The top-level testbench alone catches 13 (release 1.5's figure, not read from this build) of the bank's 20 control
+  mutants, against the release bar of 14. The survivors change no top output
+  (Geoduck-ARF Verification Notes, section 4).

@@ -104,6 +104,9 @@ R43  arf_bank     6_final       +86.2    0        +10.2     0         0     not 
 C19  geoduck_arf  4_1_cts       +11.4    0        +11.9     not run   none  not read  port_gate_clock.rst
 R44  arf_bank     6_final       +86.2    0        +10.2     0         0     52.1      cadence_clear.rst (S39)
 R45  geoduck_arf  6_final       +11.3    0        +5.7      0         0     65.0      cadence_clear.rst (S40)
+R46  arf_bank     6_final       +88.1    0        +8.4      0         0     52.1      stall_slew_bench.rst (S41)
+R47  arf_bank     6_final       +88.1    0        +8.4      0         0     52.1      stall_slew_bench.rst (S42)
+R48  geoduck_arf  6_final       +19.2    0        +6.6      0         0     not read  stall_slew_bench.rst (S43)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of

@@ -58,47 +58,31 @@ Memory figures rest on typical-only views and are estimates.
 
 ## Status
 
-Release 1.5 is **not signed off**. Its `make signoff` at `111168a` gives
-**SIGNOFF PASS** at both levels (S39, 27 checks passed; S40, 28 checks
-passed), flat timing passes in both modes at SS and FF, and every own check
-passes but two, which stand in `signoff/pending`:
+Release 1.6 is **signed off**. One `make signoff` at commit `3949e8e`,
+from a fresh clone with an empty build folder (runs R47, R48, S42 and S43,
+13,034 s, record in `runs/stall_slew_bench.rst`), gives **SIGNOFF PASS** at
+both levels (27 and 28 checks), flat timing passes (setup +12.6 ps at SS,
+hold +19.3 ps at SS), and every own check passes, `make
+check-gate-rules-netlist` (12 of 12 runs) and `make check-clock-slew` (bank
+44.9 ps, top 55.0 ps at SS) included. `signoff/pending` is empty. Top setup
++19.2 ps and hold +6.6 ps (S43); bank +88.1 ps and +8.4 ps (S42); idle
+power 10.62%; mutants top 28 of 30 and 19 of 20, bank 29 of 30 and 16 of 20.
+CI passed at `3949e8e` in 780 s.
 
-- `check-clock-slew`: one bank clock pin, `u_ctrl.ret_valid`, reads 60.3 ps
-  at SS against the SDC's 60 ps (56.5 ps at TT, which S39 reads). It sits
-  69.4 um from its driver on `clknet_1_1__leaf_clk_regs`, just inside the
-  70 um at which the clock step splits far sinks off a net.
-- `check-gate-rules-netlist`: on the final netlists, with the kit's cell
-  models and 10 ps on every flop and latch output, `+test=random +seed=1`
-  fails in the testbench (`row 0 (index 70, mode 1) is out of bounds but
-  reads 7fffffff...`) while every gate rule passes. The same run passes on
-  the RTL (CI) and in sign-off's own simulation of the final netlist (S40,
-  gatesim 24 of 24). Its cause has not been found (`runs/cadence_clear.rst`,
-  section 5).
-
-HEAD adds one test to `+test=clear_reset` after the build (commit
-`905cb94`, a CLEAR that clears nothing), with which the top's mutant draw
-catches 28 of 30 and 19 of 20, run with `signoff run --only
-design,bench,mutants,coverage` at HEAD. The build's own S40 caught 27 of
-30. RTL, constraints and flow are the build's.
+The target table below still gives release 1.5's figures (R44, R45), and
+the pictures are R44's and R45's; the release 1.6 figures not listed in
+this section were not read from the build.
 
 Open:
 
-- The two misses above.
-- The bank's release bar for control mutants, 13 of 20 against 14, as in
-  every release. The survivors change no top output on the 44 runs traced
-  in release 1.4 (Geoduck-ARF Verification Notes, section 4). No release
-  run was made on this build.
+- `make handoff` on the release 1.6 build was started and its result not
+  read.
+- The bank's release bar for control mutants, 13 of 20 against 14 (release
+  1.5's figure). No release run was made.
 - The lane port, operand and copy gates and the return gate of each bank
   are not checked by `make check-gate-rules`.
-- The top's worst setup path now ends at the writeback sequencer's
-  `read_allowed` register, from `wbreq_base` through the new row index
-  compare, at +11.3 ps.
-- Runs of `+test=random` with seeds 2 and 6 fail on the reference model's
-  reading of STATUS across a core reset (Verification Notes, section 8).
-  Sign-off runs seed 1.
-- Not run: a proof on bank mutant 104, a congestion picture of release 1.2's
-  two core options, the layout without the top's clock port rule, and E4's
-  routed check.
+- No ECO script or patch is kept outside the flow; the ECO rounds run in
+  every build.
 
 ## Releases
 
@@ -107,6 +91,7 @@ The records hold the figures and the changes.
 
 | Release | Build | Runs | `signoff run` | `signoff run --release` | Record |
 |---|---|---|---|---|---|
+| 1.6 | `3949e8e` | R47, R48, S42, S43 | **SIGNOFF PASS** at both levels, every own check passes | not run | `runs/stall_slew_bench.rst` |
 | 1.5 | `111168a` | R44, R45, S39, S40 | **SIGNOFF PASS** at both levels; two own checks fail | not run | `runs/cadence_clear.rst` |
 | 1.4 | `b520035` | R39, R40, S34, S35 | **SIGNOFF PASS** at both levels, every own check passes | bank FAIL on control mutants alone (13 of 20); top FAIL on `levels` alone | `runs/port_benches.rst` |
 | 1.3 | `cd3f466` | R37, R38, S32, S33 | **SIGNOFF PASS** at both levels | PASS as run, withdrawn (the bench read register file pins inside the design) | `runs/gate_rules.rst` |
