@@ -764,9 +764,9 @@ table.
 =========== ======== ========== ==============================
 Level       Share    Drop (mV)  Measured, VDD and VSS
 =========== ======== ========== ==============================
-bank        0.75%    5.25       0.453%, 0.485% (run S23)
-top         2.25%    15.75      1.665%, 1.605% (run S24)
-total       3.00%    21.00      2.118%, 2.090%
+bank        0.75%    5.25       0.496%, 0.485% (run S42)
+top         2.25%    15.75      1.297%, 1.587% (run S43)
+total       3.00%    21.00      1.793%, 2.072%
 =========== ======== ========== ==============================
 
 The bank's grid is short and fed from its M6 pins, and carries only the
@@ -1100,20 +1100,16 @@ through global placement, ``signoff run --early`` on each level, and the
 floorplan check. The
 full run rebuilds both levels from a clean checkout to GDS. It runs outside CI,
 and until it passes each miss stands in the pending list with its figure.
-The full run of commit ``1f2defd`` passed at both levels with every project
-script, and its figures are given in section 11.5.
+The full run of commit ``3949e8e`` (release 1.6) passed at both levels with
+every project script, and its figures are given in section 11.5.
 
 11.5 Measured Results
 ---------------------
 
 The figures that the hand-off reports are given in the following table.
-They come from the ``make signoff`` of commit ``1f2defd``, started from an
-empty build folder (runs R26, R27, S23 and S24), which is release 1.0. The
-shift figure of flat hold is that of the rerun with the clock gate Liberty
-copies, since the run's own session had left the gated registers untimed in
-shift mode. Power figures rest on the memories' typical-only views and are
-estimates. The figures of the release 1.1 build, which is not yet signed
-off, are in the run record of the hold recovery.
+They come from the ``make signoff`` of commit ``3949e8e``, started from an
+empty build folder (runs R47, R48, S42 and S43), which is release 1.6. Power
+figures rest on the memories' typical-only views and are estimates.
 
 ====================================== ============== ===================================== =========================
 Figure                                 Limit          Measured                              Run
@@ -1122,11 +1118,11 @@ writeback latency, request to staging  at most 8      8 cycles for every bank as
 write, farthest bank, no contention    cycles         index, counts 1 and 64, wide and
                                                       integer mode
 rows of a 64-row request               2 cycles apart 2 cycles apart                        ``make check-latency``
-standard-cell power, full load         reported       54.860 mW                             ``make check-idle-power``
+standard-cell power, full load         reported       54.041 mW                             ``make check-idle-power``
 (sustained workload)
-standard-cell power, idle              at most 15% of 5.611 mW, 10.23% of full load         ``make check-idle-power``
+standard-cell power, idle              at most 15% of 5.740 mW, 10.62% of full load         ``make check-idle-power``
                                        full load
 setup at SS, flat                      slack >= 0     +12.6 ps                              ``make flat-timing``
-hold at FF, flat                       slack >= 0     +7.3 ps functional, +7.3 ps shift     ``make flat-timing``
+hold at FF, flat                       slack >= 0     +10.0 ps functional, +7.0 ps shift    ``make flat-timing``
 ====================================== ============== ===================================== =========================
 

@@ -168,10 +168,9 @@ which for the bank is the top-level testbench.
 The sign-off mutation check of the top catches 28 of 30 mutants drawn over
 all modules and 19 of 20 in control logic, against bars of 26 and 14. The
 coverage check passes on the RTL with all runs together, at 100% of lines and
-branches in the bank, and both checks run in CI. The top's figures come
-from ``signoff run --only design,bench,mutants,coverage`` at commit
-``905cb94``, and the bank's from S39 (R44) and, for the survivors' traces,
-from release 1.4's runs on R39 and R40.
+branches in the bank, and both checks run in CI. The figures come from
+sign-off runs S42 (bank) and S43 (top) of the build of commit ``3949e8e``,
+and the survivors' traces from release 1.4's runs on R39 and R40.
 
 The bank's own draw catches 29 of 30 and 16 of 20 with both testbenches.
 With the top-level testbench alone, which is what counts at a release, it

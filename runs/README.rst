@@ -106,7 +106,7 @@ R44  arf_bank     6_final       +86.2    0        +10.2     0         0     52.1
 R45  geoduck_arf  6_final       +11.3    0        +5.7      0         0     65.0      cadence_clear.rst (S40)
 R46  arf_bank     6_final       +88.1    0        +8.4      0         0     52.1      stall_slew_bench.rst (S41)
 R47  arf_bank     6_final       +88.1    0        +8.4      0         0     52.1      stall_slew_bench.rst (S42)
-R48  geoduck_arf  6_final       +19.2    0        +6.6      0         0     not read  stall_slew_bench.rst (S43)
+R48  geoduck_arf  6_final       +19.2    0        +6.6      0         0     65.0      stall_slew_bench.rst (S43)
 ==== ============ ============= ======== ======== ========= ========= ===== ========= ===========================
 
 P1 used the first bank adder, which the mapper folded into a ripple of
@@ -251,12 +251,16 @@ Record                           Subject
                                  ports, the ports closed through a clear, the
                                  CI gate in shift mode, runs R44, R45, S39 and
                                  S40
+``stall_slew_bench.rst``         release 1.6: the clear stall within 128
+                                 cycles, the bank clock slew, the failing
+                                 netlist bench run traced to the testbench,
+                                 runs R46 to R48, S41 to S43
 ================================ ===============================================
 
 The pictures ``arf_bank.placed.png`` and ``geoduck_arf.placed.png`` show the
 placed levels of P2 and P5 (``make images``), and ``arf_bank.routed.png``
-and ``geoduck_arf.routed.png`` the routed bank of R44 and the routed top
-of R45 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
+and ``geoduck_arf.routed.png`` the routed bank of R47 and the routed top
+of R48 (``flow/lib/image.tcl``, the script of ``make images-final``, run on
 their final databases). The sign-off runs' figures
 that the record check compares with are in ``signoff.csv``, written by
 ``signoff run --record``.

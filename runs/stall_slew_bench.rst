@@ -205,18 +205,53 @@ top's clock step read setup +14.9 ps and hold +11.1 ps. Its first ECO
 check read setup -12.5 ps into ``u_bank3/op_addend[281]``, hold +1.4 ps
 and two slew misses; after the first repair round the routed check read
 -21.3 ps, and after the second +19.2 ps and hold +11.6 ps with no miss.
-S43 read setup +19.2 ps and hold +6.6 ps. Flat timing read setup +12.6 ps
-at SS and hold +19.3 ps at SS in functional mode. The worst clock slew at
-SS reads 44.9 ps in the bank and 55.0 ps at the top. Idle power is 10.62%
-of full load (5.740 of 54.041 mW). The top's draw caught 28 of 30 and 19
-of 20, the bank's 29 of 30 and 16 of 20.
+S43 read setup +19.2 ps and hold +6.6 ps.
+
+The reports run on the build afterwards (``make report-hold-buffers``,
+``report-bank-inputs``, ``report-bank-inputs-cts``, ``report-scan-links``,
+``images-final`` and ``handoff``) all passed. Release 1.5's figures and
+release 1.6's are compared in the following table.
+
+=========================================== ============ ============
+Figure                                      R44, R45     R47, R48
+                                            (1.5)        (1.6)
+=========================================== ============ ============
+bank setup at SS, sign-off                  +86.2 ps     +88.1 ps
+bank hold at SS                             +13.0 ps     +8.4 ps
+bank hold at FF                             +10.2 ps     +10.0 ps
+top setup at SS, sign-off                   +11.3 ps     +19.2 ps
+top hold, worst (shift, FF)                 +5.7 ps      +6.6 ps
+top port skew at SS                         27.3 ps      35.5 ps
+flat setup at SS (into the banks)           +11.2 ps     +12.6 ps
+                                            (+11.9 ps)   (+12.6 ps)
+flat hold at SS, functional                 +12.4 ps     +19.3 ps
+flat hold at FF, functional and shift       +9.0, +4.0   +10.0, +7.0
+earliest arrival at bank inputs, FF         33.0 ps      35.7 ps
+transition at bank input pins, SS           99.2 ps      96.1 ps
+bank clock slew, SS                         60.3 ps      44.9 ps
+top clock slew, SS                          51.8 ps      55.0 ps
+hold buffers, whole design                  5,988        5,998
+hold buffers, bank (``op_*``, ``rst_n``)    837 (680)    835 (681)
+hold buffers, top (accumulate inputs)       2,640        2,658
+                                            (2,453)      (2,514)
+idle over full-load power                   10.69%       10.62%
+top mutants, all and control                27, 19       28, 19
+``make signoff`` wall time                  10,810 s     13,034 s
+=========================================== ============ ============
+
+The bank's hold at SS fell by 4.6 ps, and its worst path was not traced
+in this release. The top's port skew rose
+to 35.5 ps at ``u_row_output.wbrow_data[231]``, inside the 50 ps limit.
+
+``make handoff`` on the build wrote and checked all 30 views in 330 s:
+
+.. code-block:: text
+
+   HANDOFF PASS: 30 views in build/handoff
 
 6 Not Run
 =========
 
-``make handoff`` was started on the build after the run and its result
-was not read before this record was written. No release run was made.
-The flat hold figures at FF, the hold buffer, bank input and transition
-reports and the routed pictures were not read from this build, and the
-pictures in ``runs/`` are still those of R44 and R45. ``+test=random``
-seeds 2 to 30 were run on the RTL only.
+No release run was made. S42's note gives the bank's control mutants by
+the top-level testbench alone as 13 of 20 (65.0%), under the release bar
+of 14. ``+test=random`` seeds 2 to 30 were run on the RTL only.
